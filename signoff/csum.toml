@@ -87,6 +87,31 @@ from = ["*"]
 to = ["*_sync.stage1*"]
 reason = "levels between clk, pclk and tck cross through two-flop synchronizers"
 
+# The stitching orders each chain's flops clk first and pclk or tck last
+# (flow/scripts/scan_stitch.tcl), so a chain can end on a pclk register while
+# scan_out is timed against clk. scan_out is read only in shift mode, where
+# the path is timed at 100 MHz against clk; in the other modes it is unused.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "chain end to scan_out: read only in shift mode, where it is timed against clk; unused in the other modes"
+
+# Held register data between pclk and clk (flow/sdc/ports.sdc, held data).
+# The clk side uses the request fields only under request_seen, the output of
+# u_request_sync, and the pclk side reads the response only under ack_seen,
+# the output of u_ack_sync. Assertions in rtl/csum_apb_regs.sv hold both
+# sets still while they are read across.
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.request_write", "u_control.u_apb_regs.request_index", "u_control.u_apb_regs.request_wdata"]
+reason = "held APB request, read in clk only while request_seen (u_request_sync) is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.core_rdata", "u_control.u_apb_regs.core_error"]
+reason = "held core response, read in pclk only while ack_seen (u_ack_sync) is up"
+
 # outline fixed at RTL freeze, 181.44 x 270.00 um
 [[goal]]
 figure = "die_area_um2"

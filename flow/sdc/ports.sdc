@@ -61,10 +61,13 @@ set_false_path -hold -from [get_clocks clk] -to $first_stages
 # data and error stay in clk flops while the acknowledge is up, so paths from
 # these registers alone are bounded to one core period and have no hold check.
 # The bench asserts that they do not change while held. Any other path
-# between pclk and clk is timed in full. In shift mode the scan multiplexers
-# cut these paths, and the chains that change clock through a lockup latch
-# are timed in full.
-if {$clk_period == 1000} {
+# between pclk and clk is timed in full. Every mode defines both clocks and
+# gets these exceptions: the scan flop's D arcs carry no condition on SE, so
+# static timing does not cut these paths in shift mode either (the first
+# whole run missed hold by 193 ps from request_wdata to cfg there). The scan
+# paths, which leave these registers on SI and QN through the lockup latches,
+# are not named by the exceptions and stay timed in full.
+{
   set held_request [get_cells {u_control.u_apb_regs.request_write* u_control.u_apb_regs.request_index* u_control.u_apb_regs.request_wdata*}]
   set held_response [get_cells {u_control.u_apb_regs.core_rdata* u_control.u_apb_regs.core_error*}]
   if {[llength $held_request] != 37 || [llength $held_response] != 33} {
@@ -75,8 +78,8 @@ if {$clk_period == 1000} {
   # would leave these exceptions on deleted cells, so they wait for the scan
   # flops.
   if {[string match SDFH* [get_property [lindex $held_request 0] ref_name]]} {
-    set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
-    set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+    set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
+    set_max_delay $clk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
     set_false_path -hold -from $held_request -to [get_clocks clk]
     set_false_path -hold -from $held_response -to [get_clocks pclk]
   }
