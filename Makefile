@@ -122,6 +122,9 @@ ci: design checks early check-floorplan
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
 
+# test, hand-off views and proofs, each in a file of its own
+-include mk/*.mk
+
 # cells and flops by unit, from a hierarchical synthesis beside the flow
 .PHONY: units
 UNITS := build/units
