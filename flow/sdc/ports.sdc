@@ -64,25 +64,24 @@ set_false_path -hold -from [get_clocks clk] -to $first_stages
 # between pclk and clk is timed in full. Every mode defines both clocks and
 # gets these exceptions: the scan flop's D arcs carry no condition on SE, so
 # static timing does not cut these paths in shift mode either (the first
-# whole run missed hold by 193 ps from request_wdata to cfg there). The scan
-# paths, which leave these registers on SI and QN through the lockup latches,
-# are not named by the exceptions and stay timed in full.
-{
-  set held_request [get_cells {u_control.u_apb_regs.request_write* u_control.u_apb_regs.request_index* u_control.u_apb_regs.request_wdata*}]
-  set held_response [get_cells {u_control.u_apb_regs.core_rdata* u_control.u_apb_regs.core_error*}]
-  if {[llength $held_request] != 37 || [llength $held_response] != 33} {
-    error "ports.sdc: [llength $held_request] held request and [llength $held_response] held response registers, the design has 37 and 33"
-  }
+# whole run missed hold by 193 ps from request_wdata to cfg there). Scan
+# paths into the next flop's SI stay timed in full, since the lockup latch
+# that follows a pclk flop is clocked by pclk. A chain that ends on one of
+# these registers has its path to scan_out bounded without a hold check.
+set held_request [get_cells {u_control.u_apb_regs.request_write* u_control.u_apb_regs.request_index* u_control.u_apb_regs.request_wdata*}]
+set held_response [get_cells {u_control.u_apb_regs.core_rdata* u_control.u_apb_regs.core_error*}]
+if {[llength $held_request] != 37 || [llength $held_response] != 33} {
+  error "ports.sdc: [llength $held_request] held request and [llength $held_response] held response registers, the design has 37 and 33"
+}
 
-  # The flow rebuilds every flop as a scan flop after the floorplan, which
-  # would leave these exceptions on deleted cells, so they wait for the scan
-  # flops.
-  if {[string match SDFH* [get_property [lindex $held_request 0] ref_name]]} {
-    set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
-    set_max_delay $clk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
-    set_false_path -hold -from $held_request -to [get_clocks clk]
-    set_false_path -hold -from $held_response -to [get_clocks pclk]
-  }
+# The flow rebuilds every flop as a scan flop after the floorplan, which
+# would leave these exceptions on deleted cells, so they wait for the scan
+# flops.
+if {[string match SDFH* [get_property [lindex $held_request 0] ref_name]]} {
+  set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
+  set_max_delay $clk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+  set_false_path -hold -from $held_request -to [get_clocks clk]
+  set_false_path -hold -from $held_response -to [get_clocks pclk]
 }
 
 # asynchronous inputs
