@@ -528,18 +528,85 @@ carry power alone.
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 follow-pin rails, the platform's M5 and M6 straps at a
-5.4 um pitch, M7 straps, and an M8 and M9 mesh under the bumps. M5 straps
-over each macro reach its M4 supply pins.
+The block is fed from the chip's bump array, which has a 50 um pitch with
+VDD and VSS in a checkerboard. Chip integration places the block so that a
+VDD bump centre lies 25 um (half a pitch) in from the core's south-west corner
+in both directions, which is (27.16, 27.16) um from the die origin. The
+frozen core then holds 4 columns by 5 rows of bumps, ten of each rail.
 
-The bumps form one array on a 50 um pitch with VDD and VSS in a
-checkerboard. Aligned half a pitch in from the core's south-west corner, the
-frozen core holds 3 columns by 5 rows of bumps whose straps of both rails lie
-inside it, so one rail gets eight and
-the other seven. The M9 straps run in VDD and VSS pairs every 25 um, half the
-bump pitch, so a strap of each rail passes under every bump. Sign-off feeds
-each rail at points on its M9 straps under each of its bumps. The alignment
-with the chip's bump map is checked at integration.
+====== ============= ===============================
+Column Centre x (um) Rails in rows 0 to 4
+====== ============= ===============================
+0      27.16         VDD, VSS, VDD, VSS, VDD
+1      77.16         VSS, VDD, VSS, VDD, VSS
+2      127.16        VDD, VSS, VDD, VSS, VDD
+3      177.16        VSS, VDD, VSS, VDD, VSS
+====== ============= ===============================
+
+Row r has its bump centres at y = 27.16 + 50 r um.
+
+The two copies of the block on the NIC must both keep this alignment, so
+their origins are a whole number of bump pitches apart and neither is
+mirrored. Column 3 stands only 2.1 um inside the core's east edge, so the
+straps under each bump are placed to one side of its centre. Under every
+bump column a VDD M9 strap runs from 3 um to 1 um west of the centre and a
+VSS strap from the centre to 2 um east, and every bump row has the same pair
+on M8. Both straps therefore lie under the pad, and its V9 vias must land
+only on the strap of its own rail. Sign-off feeds each bump at one 2 um
+square where its rail's M9 and M8 straps cross, at (x - 2, y - 2) for VDD
+and (x + 1, y + 1) for VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 14 30 22
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pair pitch (um)
+     - Role
+     - Routing tracks taken
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+     - none beyond the cells
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7, over macros 1.08
+     - rails up to the straps, macro M4 pins
+     - 14%, over macros 36%
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - straps
+     - 28%
+   * - M7
+     - vertical
+     - 0.288
+     - 2.7
+     - straps
+     - 28%
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - mesh under the bump rows
+     - power only
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - mesh under the bump columns, block pins
+     - power only
+
+A track counts as taken when a minimum-width wire on it would stand closer to
+a strap than the minimum spacing. The first grid took 7%, 14% and 7% of M5,
+M6 and M7, and the first global route used 28%, 12% and 12% of what was
+left, so the denser straps leave ample room.
 
 The limit is 3% static drop per rail at 1.25 times the power of line-rate
 traffic. Static drop scales with current, so that is 2.4% (about 17 mV of
@@ -550,9 +617,38 @@ takes the whole limit.
 The power comes from the bench's workload run (``+test=workload``). It is
 line-rate, minimum-size tunneled traffic with every check on and
 ``m_axis_tready`` held high, made of two-beat VXLAN packets (IPv4 with TCP
-inside IPv4), one every second cycle. Sign-off adds the SRAM power
-at 1 GHz, 2.0 mW for each 64x256 and 0.8 mW for each 128x64, which is
-11.2 mW for the eight macros.
+inside IPv4), one every second cycle. Sign-off adds the SRAM power at 1 GHz,
+2.0 mW for each 64x256 and 0.8 mW for each 128x64, to what the macros'
+typical Liberty views state, so the eight macros count 42.1 mW of the
+120.4 mW. The drop is therefore an estimate, and the run record *Static IR
+drop and the power grid* gives it.
+
+The sizes follow from the current. The workload draws 120.4 mW in sign-off,
+which is 172 mA in each rail, or about 17 mA a bump. Most of the drop is the
+spread of each bump's current through the M8 and M9 mesh, about (I R / 2 pi)
+ln(a / r) for a feed of radius r and bumps of one rail a apart. M8 and M9 are
+at most 2 um wide and need 1 um between wide straps, so a VDD and VSS pair
+fits into 6.25 um (an eighth of the bump pitch). Each rail then covers 32% of
+both layers, which at sign-off's 0.401 ohm a square gives 1.25 ohm a square
+in each direction. With a = 71 um (the diagonal of the checkerboard) and r =
+1 um a bare mesh would lose about 3.4 mV times ln 71, some 14 mV of the 17 mV
+allowed. So M8 and M9 are as full as the rules allow, and the M6 and M7
+straps add about a sixth to their conductance.
+
+Below the mesh, a stack of one cut each from M2 to M5 has about 46 ohm. At a
+2.7 um M5 pitch each stack serves about 3 um2 of cells, about 10 uA, which
+costs 0.5 mV, and the rails between stacks cost as much again. The macros get
+their own M5 straps at 1.08 um over their M4 supply pins. A lane-sum memory
+draws about 9 mA, which then enters through seven or eight straps a rail,
+each crossing all 45 of the rail's M4 pins.
+
+The worst drop on both rails lies on the west face of the lane-sum pair,
+where the macros' clock buffers and read flops crowd the ends of the rows
+beside the macro halo. The rows end 2 um short of the macros, so the cells
+there reach the straps from one side only, and the centre of the block is as
+far from the bumps as any point. Note that a BUFx12f clock buffer draws about
+45 uA, so a row end with two of them loses a few millivolts in the rails
+alone.
 
 Clock tree
 ----------

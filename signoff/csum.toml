@@ -23,14 +23,15 @@ sdc = ["flow/sdc/capture.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
-# Supplies are fed from the 50 um bump array over the block, VDD and VSS in a
+# Supplies are fed from the 50 um bump array over the block, in a
 # checkerboard from VDD at the south-west bump, which sits half a pitch in
-# from the core corner. Each bump feeds one point on its rail's M9 strap,
-# 6.25 um from its centre. Bumps whose strap pair leaves the core are left
-# out, which gives 3 columns by 5 rows on the current outline.
+# from the core corner, so 4 columns by 5 rows lie over the core. Each bump
+# feeds one point on its rail's M9 strap under the pad, where that strap
+# crosses the rail's M8 strap of the bump row: VDD 2 um west and south of the
+# bump centre, VSS 1 um east and north (flow/scripts/grid.tcl, bump array).
 [power]
-sources.VDD = [["M9", 20.91, 27.16], ["M9", 20.91, 127.16], ["M9", 20.91, 227.16], ["M9", 70.91, 77.16], ["M9", 70.91, 177.16], ["M9", 120.91, 27.16], ["M9", 120.91, 127.16], ["M9", 120.91, 227.16]]
-sources.VSS = [["M9", 33.41, 77.16], ["M9", 33.41, 177.16], ["M9", 83.41, 27.16], ["M9", 83.41, 127.16], ["M9", 83.41, 227.16], ["M9", 133.41, 77.16], ["M9", 133.41, 177.16]]
+sources.VDD = [["M9", 25.16, 25.16], ["M9", 25.16, 125.16], ["M9", 25.16, 225.16], ["M9", 75.16, 75.16], ["M9", 75.16, 175.16], ["M9", 125.16, 25.16], ["M9", 125.16, 125.16], ["M9", 125.16, 225.16], ["M9", 175.16, 75.16], ["M9", 175.16, 175.16]]
+sources.VSS = [["M9", 28.16, 78.16], ["M9", 28.16, 178.16], ["M9", 78.16, 28.16], ["M9", 78.16, 128.16], ["M9", 78.16, 228.16], ["M9", 128.16, 78.16], ["M9", 128.16, 178.16], ["M9", 178.16, 28.16], ["M9", 178.16, 128.16], ["M9", 178.16, 228.16]]
 
 # SRAM macros
 [[macro]]
