@@ -29,7 +29,7 @@ ORFS := taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_TOP_PARAMS='LAYER_CHECKERS $(LAYER_CHECKERS)'
 STAGE := tools/stage
 
-.PHONY: all synth floorplan place checks cts grt route final own-checks signoff
+.PHONY: all synth floorplan place checks cts grt route eco final own-checks signoff
 .PHONY: early check-floorplan picture congestion ci design clean
 
 all: checks
@@ -68,12 +68,19 @@ grt: cts
 	$(STAGE) grt $(RESULTS)/5_1_grt.odb $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/scripts/global_route_setup.tcl -- \
 	  $(ORFS) do-5_1_grt
 
-# detailed route, fill, final report and GDS
+# detailed route and fill
 route: grt
-	$(STAGE) route $(RESULTS)/5_route.odb $(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell
 
-final: route
+# repair on the extracted parasitics, then a route along the updated guides
+eco: route
+	$(STAGE) eco $(RESULTS)/5_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk \
+	  flow/scripts/eco.tcl -- \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# final report and GDS
+final: eco
 	$(STAGE) final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/scripts/final_rc.tcl -- \
 	  $(ORFS) do-finish do-gds
 

@@ -46,21 +46,26 @@ proc clock_latencies {} {
   return [list leaf $leaves root $roots ungated $ungated]
 }
 
-proc pad_pins {pins name} {
-  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  lassign [[net_driver $net] getLocation] x y
+# A pad for a single pin, such as a tap or a clock gate, stands beside that
+# pin, so that the long quarter net stays on its strong driver.
+proc pad_pins {pins name cell} {
+  set first [sta::sta_to_db_pin [lindex $pins 0]]
+  set net [$first getNet]
+  set beside [expr {[llength $pins] == 1 ? [$first getInst] : [net_driver $net]}]
+  lassign [$beside getLocation] x y
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
     -buffer_name $name -net_name $name
 }
 
 # balancing
-# The taps and the gated nets are separate roots for the tree builder, which
-# balances each on its own, so their registers spread over about 110 ps.
-# Early taps and clock gates get one buffer a round at their input, then
-# early leaves one at their registers, until each is within 20 ps of the
-# latest register.
+# The taps and the gate copies are separate roots for the tree builder,
+# which balances each on its own, so their registers spread over about
+# 50 ps. Early taps and clock gates get one BUFx2 a round at their input,
+# then early leaves one BUFx4 at their registers, until each is within 20 ps
+# of the latest register. A BUFx2 in front of ten flops added up to 45 ps
+# and overshot, where a BUFx4 adds 21 to 37.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target 0.0
@@ -79,9 +84,9 @@ foreach level {root leaf} {
       set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$latencies])}]
       if {$target - [tcl::mathfunc::max {*}$latencies] < 20e-12} continue
       if {$level eq "root"} {
-        pad_pins [get_pins $key] clock_pad_${level}_${round}_$padded
+        pad_pins [get_pins $key] clock_pad_${level}_${round}_$padded BUFx2_ASAP7_75t_SL
       } else {
-        pad_pins [lmap entry $entries {lindex $entry 0}] clock_pad_${level}_${round}_$padded
+        pad_pins [lmap entry $entries {lindex $entry 0}] clock_pad_${level}_${round}_$padded BUFx4_ASAP7_75t_SL
       }
       incr padded
     }

@@ -1,4 +1,4 @@
-# Trunk and H-tree of clk, ahead of the tree builder
+# Trunk, H-tree and clock gates of clk, ahead of the tree builder
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -68,16 +68,11 @@ foreach iterm [$clock_net getITerms] {
 }
 set root_x [expr {$west + 2 * $micron}]
 set trunk [tree_buffer $root_master clock_root $root_x $centre_y $clock_net]
-set level_one [tree_buffer $buffer_master clock_centre $centre_x $centre_y $trunk]
-
-# A clock gate with 500 to 650 registers behind it needs a tree of its own
-# about 140 ps deep, so the gates take a branch of their own from the end of
-# the trunk, ahead of the H-tree, and their registers then end level with
-# the others.
-set gate_branch [tree_buffer $buffer_master clock_gates $centre_x [expr {$centre_y + $micron}] $trunk]
+set level_one [tree_buffer $root_master clock_centre $centre_x $centre_y $trunk]
 
 # two-level H-tree, 16 taps in a 4 x 4 pattern
 set taps {}
+set tap_places {}
 foreach {quarter_x quarter_y} {-1 -1 -1 1 1 -1 1 1} {
   set x [expr {$centre_x + $quarter_x * $width / 4}]
   set y [expr {$centre_y + $quarter_y * $height / 4}]
@@ -91,27 +86,142 @@ foreach {quarter_x quarter_y} {-1 -1 -1 1 1 -1 1 1} {
     set tap_y [expr {$y + $eighth_y * $height / 8}]
     set tap_net [tree_buffer $buffer_master clock_tap_${tap_column}_$tap_row $tap_x $tap_y $level_two]
     dict set taps $tap_column,$tap_row $tap_net
+    dict set tap_places $tap_column,$tap_row [list $tap_x $tap_y $level_two]
   }
 }
 
-# sinks to the tap of their sixteenth, clock gates to their branch
-set counts {}
-set gates 0
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  $iterm disconnect
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $iterm connect $gate_branch
-    incr gates
-    continue
-  }
+proc tree_region {inst west south width height} {
   lassign [$inst getLocation] x y
   set column [expr {max(0, min(3, int(4.0 * ($x - $west) / $width)))}]
   set row [expr {max(0, min(3, int(4.0 * ($y - $south) / $height)))}]
-  $iterm connect [dict get $taps $column,$row]
-  dict incr counts $column,$row
+  return $column,$row
 }
-puts "clock: [llength $sinks] sinks, $gates clock gates on their branch, taps with [lsort -integer [dict values $counts]]"
+
+# sinks to the tap of their sixteenth
+set counts {}
+set gates {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    $iterm disconnect
+    continue
+  }
+  set region [tree_region $inst $west $south $width $height]
+  $iterm disconnect
+  $iterm connect [dict get $taps $region]
+  dict incr counts $region
+}
+puts "clock: [llength $sinks] sinks, taps with [lsort -integer [dict values $counts]]"
+
+# clock gates, one copy for each tap region of their registers
+# A gate whose registers spread over the column beside the buffer memories
+# needed a tree about 140 ps deep, so each gate is copied into every tap
+# region that holds its registers, where it stands level with the tap
+# buffer. A region with fewer than 16 of a gate's registers joins the
+# nearest larger group of that gate. The copy with the most registers keeps
+# the gate's own name and net, and the others add their region (and part)
+# to it, so that every copy names the gate whose enable it shares.
+# The copies of a region hang on a buffer of their own beside the tap: hung
+# on the quarter net with the taps, 24 gates slowed that net's far tap by
+# 40 ps.
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set least_group 16
+set most_group 128
+set copies 0
+set gate_feeds {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend groups [tree_region [$iterm getInst] $west $south $width $height] $iterm
+  }
+
+  # small groups to their nearest neighbour
+  foreach region [dict keys $groups] {
+    if {[llength [dict get $groups $region]] >= $least_group || [dict size $groups] == 1} continue
+    lassign [centre_of [dict get $groups $region]] x y
+    set nearest ""
+    set best 1e18
+    dict for {other iterms} $groups {
+      if {$other eq $region || [llength $iterms] < $least_group} continue
+      lassign [centre_of $iterms] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    if {$nearest eq ""} continue
+    dict lappend groups $nearest {*}[dict get $groups $region]
+    dict unset groups $region
+  }
+
+  # The builder gave copies of about 200 registers trees three buffers deep,
+  # which with the gate in front ended up to 10 ps behind the latest tap and
+  # set the balancing target 8 ps higher, so a group above 128 registers is
+  # split into parts along the region's height.
+  set parts {}
+  dict for {region iterms} $groups {
+    set count [expr {([llength $iterms] + $most_group - 1) / $most_group}]
+    set size [expr {([llength $iterms] + $count - 1) / $count}]
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+    }}} $iterms]
+    for {set part 0} {$part < $count} {incr part} {
+      dict set parts $region,$part [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  set largest ""
+  dict for {key iterms} $parts {
+    if {$largest eq "" || [llength $iterms] > [llength [dict get $parts $largest]]} {
+      set largest $key
+    }
+  }
+
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  dict for {key iterms} $parts {
+    lassign [split $key ,] column row part
+    if {![dict exists $gate_feeds $column,$row]} {
+      lassign [dict get $tap_places $column,$row] x y level_two
+      dict set gate_feeds $column,$row \
+        [tree_buffer $buffer_master clock_gates_${column}_$row $x [expr {$y + $micron}] $level_two]
+    }
+    if {$key eq $largest} {
+      set copy $gate
+    } else {
+      set suffix _${column}_$row[expr {$part ? "_$part" : ""}]
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+      set net [odb::dbNet_create $block [$gated_net getName]$suffix]
+      $net setSigType CLOCK
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    [$copy findITerm CLK] connect [dict get $gate_feeds $column,$row]
+    lassign [centre_of $iterms] x y
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock: [llength $gates] clock gates of clk, $copies copies, [dict size $gate_feeds] gate buffers"
 
 # legal places for the tree buffers, held from now on
 detailed_placement

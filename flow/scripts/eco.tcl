@@ -1,0 +1,117 @@
+# Repair on the routed parasitics, then an incremental route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# The extraction rules are typical only, so one SPEF serves both corners.
+# Each corner reads it, because the flow's final report read it once and
+# then timed the fast corner on the slow corner's parasitics.
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+read_routed_parasitics 5_4_eco_before
+eco_report "routed"
+
+# A net needs new wires when its pins or their cells change. Each net's
+# pins and the place and master of their cells are noted before the repair
+# and compared after it.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# repair
+# The parasitics of nets that the repair touches come from the global
+# route; the others keep their extracted values.
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup -max_iterations 300
+
+# Here the parasitics are the extracted ones that sign-off reads, so the
+# hold margin drops from the 10 ps of the earlier stages to 5 ps, which
+# covers the fast corner's extraction spread at a top level. A hold repair
+# at its buffer cap stops with RSZ-0060, so its buffers are kept and the
+# remaining misses show in the report.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
+  utl::warn FLW 2 "eco: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental
+
+# The detailed router cannot take the old wires of the nets left alone
+# beside new guides (it stopped on a broken net, then crashed), so every
+# signal wire is removed and the design is routed again along its guides,
+# which the global route has just brought up to date.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# detailed route, with the flow's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_routed_parasitics 5_4_eco_after
+eco_report "after the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
