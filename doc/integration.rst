@@ -1,0 +1,382 @@
+Qomolangma-CSUM integration
+===========================
+
+``csum`` is one flat hard block in ASAP7, 181.44 um wide and 270.00 um tall,
+that sits between the MAC and the DMA engine of one 400G port. The NIC has two
+ports and places two copies of it. It has one supply pair (VDD, VSS), three
+clocks (``clk`` at 1.0 GHz, ``apb_pclk`` at 100 MHz and ``jtag_tck`` at up to
+25 MHz) and eight SRAM macros inside. Packets enter on the west edge and leave
+on the east edge. APB, TAP and resets come in on the south edge, and the scan
+ports are on the north edge. The behaviour at the ports is specified in
+*Qomolangma-CSUM interface*.
+
+The block has not passed sign-off yet. The figures below name the run they
+come from, and the last section lists what is still open.
+
+Outline and layers
+------------------
+
+The die is 181.44 x 270.00 um with the core inset by 2.16 um on every side.
+Signals route on M2 to M7 inside the block, and M8 and M9 carry only power.
+The abstract obstructs M1 to M9 over the whole outline, so the NIC routes
+nothing across the block and connects to it only at its pins. Signal pins
+are on M6 on the west and east edges and on M5 on the south and north edges.
+An M6 pin is 0.032 um wide along the edge and 0.069 um deep, and an M5 pin is
+0.024 um wide and 0.084 um deep.
+
+Pins
+----
+
+The flow places the pins inside the edge regions that the pin script sets
+(ingress west, egress east, APB, TAP and resets south, scan north), with
+``clk`` held within 1 um of the west edge's midpoint. The exact positions
+follow the placement of each run, so the LEF of the run that is handed off is
+the reference. The spans below are from the first full pass, measured from
+the south end of the west and east edges and from the west end of the south
+and north edges.
+
+===== ====================================================== ==== ===== ================
+Edge  Ports                                                  Pins Layer Span (um)
+===== ====================================================== ==== ===== ================
+west  ``s_axis_tdata``, ``s_axis_tkeep``                     576  M6    39.70 to 185.49
+west  ``clk``                                                1    M6    135.95
+west  ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready`` 3    M6    214.54 to 216.21
+east  ``m_axis_tdata``                                       512  M6    2.32 to 259.86
+east  ``m_axis_tuser``                                       64   M6    210.19 to 243.34
+east  ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast`` 3    M6    219.28 to 220.05
+east  ``m_axis_tkeep``                                       64   M6    243.09 to 259.22
+south ``jtag_*``                                             5    M5    65.39 to 70.48
+south ``apb_*`` and ``rst_n``                                84   M5    70.57 to 84.59
+north ``scan_out``                                           16   M5    11.15 to 48.88
+north ``scan_mode``                                          1    M5    82.86
+north ``scan_en``                                            1    M5    158.22
+north ``scan_in``                                            16   M5    179.15 to 180.59
+===== ====================================================== ==== ===== ================
+
+The block has 1,346 signal pins. The stream pins sit 0.3 to 0.4 um apart on
+the two long edges. Their bits are not in index order along the edge, because
+the pin placer puts each pin near the cells that it connects to (on the
+first full pass ``s_axis_tdata[416]`` is the lowest and ``s_axis_tdata[185]``
+the highest), so the MAC and the DMA engine take their pin order from the LEF
+that is handed off.
+
+Supplies and bumps
+------------------
+
+VDD and VSS are the only supplies. Every cell and macro is on them, and there
+is no power switch or second voltage. The supply pins of the block are its M9
+straps, which run the full height of the core. In the grid of the first full
+pass there are seven straps of each rail, 2 um wide, in VDD and VSS pairs
+every 25 um, above M8 straps that run east to west in pairs at a 12.5 um
+pitch.
+
+The chip's bump array has a 50 um pitch with VDD and VSS in a checkerboard.
+The power grid script and the ``[power]`` table of the sign-off configuration
+align it half a pitch in from the core's south-west corner, with VDD at the
+south-west bump. Counted from the block's origin (the die's south-west
+corner), the bumps that fell on the block in the first full pass are these:
+
+============== ======== ======== ======== ======== ========
+Bump column x  y 27.16  y 77.16  y 127.16 y 177.16 y 227.16
+============== ======== ======== ======== ======== ========
+27.16 um       VDD      VSS      VDD      VSS      VDD
+77.16 um       VSS      VDD      VSS      VDD      VSS
+127.16 um      VDD      VSS      VDD      VSS      VDD
+============== ======== ======== ======== ======== ========
+
+That gives VDD eight bumps and VSS seven. Each bump lands on its own rail's
+M9 strap, which runs 6.25 um west of the bump's centre for VDD and 6.25 um
+east for VSS, and sign-off feeds the rail at that point. A bump at
+x = 177.16 um would have its VSS strap outside the core and is not counted.
+The NIC's bump map must therefore have a VDD bump centre at
+(27.16, 27.16) um from the block's origin, modulo the 50 um pitch. The power
+grid is being reworked, so the bump count, the straps and the feed points are
+to be taken again from the sign-off configuration of the run that is handed
+off.
+
+The limit is 3% static drop per rail at 1.25 times the power of line-rate,
+minimum-size tunneled traffic with every check on, which is 2.4% at the
+workload's own power, the figure that sign-off measures. The block is fed
+straight from the bumps above it and is signed off against the whole limit,
+measured from the M9 points under its bumps to every cell. Since the drops of
+the levels in a hierarchy add, the bumps, the package and anything the NIC
+puts between a bump and the block's M9 are not covered by this budget. If the
+NIC must hold 3% from the package to the cells, the chip team sets aside a
+share for its own levels, and the block's limit in the sign-off limits is
+tightened by that amount.
+
+=========================================== =================== ==================
+Level                                       Share of the limit  Measured figure
+=========================================== =================== ==================
+``csum``, M9 under the bumps to the cells   3% (2.4% at the     11.5% on VDD, 7.2%
+                                            workload's power)   on VSS (first full
+                                                                pass, estimate)
+NIC: package, bumps, bump to M9             not budgeted here
+=========================================== =================== ==================
+
+The first full pass is far over its share, and the grid is being reworked for
+that reason. The final figure is to be taken from the sign-off run of the
+database that is handed off. It is an estimate as long as the SRAM power rests
+on their typical-only views.
+
+Clocks
+------
+
+============ ========= ====================== ===================================
+Port         SDC clock Period                 Tree
+============ ========= ====================== ===================================
+``clk``      ``clk``   1.0 ns, 10 ns in shift trunk and H-tree from the west edge
+``apb_pclk`` ``pclk``  10 ns                  small tree from the south edge
+``jtag_tck`` ``tck``   40 ns                  small tree from the south edge
+============ ========= ====================== ===================================
+
+The three clocks are asynchronous to each other, and every crossing inside
+the block is a level through a two-flop synchronizer, with multi-bit data
+held until the acknowledge returns. In shift mode ``clk`` and ``apb_pclk`` run
+at the same 100 MHz and are timed as synchronous clocks in phase, because the
+scan chains pass between them (see Test access).
+
+The MAC and DMA blocks are balanced to the ``clk`` insertion delay of
+``csum``. The table gives the delay from the ``clk`` pin to the clock pins of
+the block's registers, with an ideal edge at the pin and without OCV derates.
+It was measured by ``make views-only`` on the first full pass
+(``6_final.odb`` with the macro clock nets renamed, parasitics from the
+platform's rules), and again with the same result on the final database of
+the flow at 0e1af57.
+
+====== ============ ========= ========== ========= ==========
+Corner Edge         Earliest  Mean       Latest    Skew
+====== ============ ========= ========== ========= ==========
+SS     rise         268.9 ps  309.9 ps   378.1 ps  109.2 ps
+FF     rise         180.6 ps  204.6 ps   246.9 ps  66.3 ps
+====== ============ ========= ========== ========= ==========
+
+The mean is the figure to balance to, because the port budgets below count
+from the mean arrival at the block's registers. The timing models give the
+earliest and latest arrival in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The specification caps the insertion delay at
+350 ps with 80 ps of skew, and the first full pass is over both (see the last
+section), so the figure will change with the final tree.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the logic outside the block
+may use, counted from the mean clock arrival at ``csum``'s registers. The
+block meets the rest of the period inside. Inputs are modelled as driven by a
+``BUFx4_ASAP7_75t_L`` and outputs as loaded with 10 fF.
+
+=============================================== === ======== ===================== ============
+Ports                                           Dir Clock    Outside, max          Outside, min
+=============================================== === ======== ===================== ============
+``s_axis_*`` but ``s_axis_tready``              in  ``clk``  400 ps                0
+``s_axis_tready``                               out ``clk``  400 ps                0
+``m_axis_tready``                               in  ``clk``  500 ps                0
+``m_axis_*`` but ``m_axis_tready``              out ``clk``  500 ps                0
+APB select, enable, write, address, data        in  ``pclk`` 5 ns                  0
+``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out ``pclk`` 5 ns                  0
+``jtag_tms``, ``jtag_tdi``                      in  ``tck``  20 ns                 0
+``jtag_tdo`` (falling edge)                     out ``tck``  10 ns                 0
+``scan_in``                                     in  ``clk``  300 ps, 3 ns in shift 0
+``scan_out``                                    out ``clk``  300 ps, 3 ns in shift 0
+=============================================== === ======== ===================== ============
+
+In shift mode the stream ports, like the scan ports, get 30% of the 10 ns
+period. The minimum of 0 on every port lets an input change at the clock
+edge itself and asks no hold time of the logic outside, as long as its clock
+is balanced to the block's mean arrival.
+
+``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` are asynchronous. Their paths
+are bounded to one core period (1 ns) and have no hold check. ``scan_mode``
+is a static strap with the same bound. ``scan_en`` is held by case analysis
+in every sign-off mode. The flow times it as a path of ten core periods with
+300 ps outside the block, so a tester must let it settle for ten ``clk``
+cycles before the capture edge.
+
+Resets
+------
+
+The behaviour of each reset is specified in *Qomolangma-CSUM interface*,
+section Resets. Each is asserted and released without a relation to any
+clock, and each may be used alone.
+
+=============== ======== ================================ =====================================
+Reset           Domain   Minimum length                   What it clears
+=============== ======== ================================ =====================================
+``rst_n``       ``clk``  40 ns and 4 ``apb_pclk`` periods core control, buffer, queues,
+                                                          counters, configuration
+``apb_presetn`` ``pclk`` 4 ``apb_pclk`` periods           APB state, SCRATCH, request
+``jtag_trst_n`` ``tck``  40 ns, with or without ``tck``   TAP state, IR, BIST start bit
+=============== ======== ================================ =====================================
+
+``clk`` and ``apb_pclk`` must run during their resets, because the assertion
+is synchronized too. After ``rst_n`` rises, the block drops the rest of any
+packet that was open and sends one abort beat before new traffic, so the DMA
+engine must discard a packet whose last beat has ``aborted`` set in
+``m_axis_tuser``. In test mode (``scan_mode`` high) the raw resets reach the
+logic, and the tester holds them still while the clocks run.
+
+Test access
+-----------
+
+Scan and memory BIST are described in *Qomolangma-CSUM production test*. For
+the chip the following matters.
+
+Scan has 16 chains from ``scan_in[k]`` to ``scan_out[k]``. On the first full
+pass they held 1,035 to 1,036 cells each, with a ``DLLx1`` lockup latch where
+a chain passes between ``clk`` and ``apb_pclk`` flops (two chains). Shift
+runs at 100 MHz with ``scan_en`` and ``scan_mode`` high, and ``clk`` and
+``apb_pclk`` must come from the same tester clock. Capture runs at 1 GHz on ``clk`` with
+``scan_mode`` high and ``scan_en`` low. The scan flop has only a QN output,
+so bits are inverted along a chain, and the scan chain description gives each
+chain's parity and each cell's polarity. Functional use
+ties ``scan_en`` and ``scan_mode`` low, and ``scan_in`` to any value. The TAP,
+the reset synchronizers and the first stages of the crossing synchronizers
+are not scanned.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions IDCODE (``0x1C5D0001``), MBIST and BYPASS. The block has no
+boundary-scan register, so the chip's TAP provides EXTEST and SAMPLE.
+``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is driven low, not
+released, outside Shift-DR and Shift-IR. Two instances' ``jtag_tdo`` can
+therefore not share a wire. They are chained (TDO of one into TDI of the
+other) or selected by the chip's TAP. Memory BIST is started and read only
+through the TAP, and it closes the ingress and waits for the datapath to
+drain before it takes the memories.
+
+A second instance
+-----------------
+
+The second port's copy uses the same views. It needs the following:
+
+- its own ``rst_n``, ``apb_presetn`` and ``jtag_trst_n``, and its own APB
+  select (the block decodes 12 address bits);
+- ``clk`` balanced to its own MAC and DMA engine at the insertion delay above.
+  The two copies need not be balanced to each other, since no functional
+  path runs between them;
+- its own 16 scan chains, or a chip-level multiplexer in front of them, and a
+  place in the TAP chain. Both copies return the same IDCODE;
+- the same alignment with the bump array. In the same orientation (R0) its
+  origin sits at the same offset from the bump grid, modulo 50 um, as the
+  first copy's. A copy mirrored about the vertical axis (MY) has its ingress
+  on the east edge and needs a VDD bump centre at (4.28, 27.16) um from its
+  own origin, modulo 50 um, with each VDD strap east of its bump. The bump
+  sites mirror with the block, so its drop is that of the first copy;
+- its own IR analysis at the NIC level, since each copy draws its full current
+  from the bumps above it;
+- in a flat analysis of the NIC, its own copy of each mode's constraints with
+  its instance path as prefix, and its own copy of the SPEF
+  (``read_spef -path``).
+
+The SRAM cells keep the platform's names in the GDS. Any other block of the
+NIC that uses cells of the same names must use the same views of them.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database
+(``6_final.odb``) into ``build/flow/views``, after the flow's final stage.
+``make views-only`` does the same from whatever database ``RESULTS`` points to,
+with ``VIEWS`` naming the output folder. The target then reads every view back
+with the tool that uses it and fails if one cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - File
+     - Contents
+     - Read back by
+   * - ``csum.gds``
+     - the flow's ``6_final.gds``
+     - KLayout: ``csum`` is the only top cell, nothing is drawn outside the
+       abstract's outline, and only the SRAM cells are empty
+   * - ``csum.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``
+     - OpenROAD ``read_lef``: macro ``csum`` with VDD, VSS and the same
+       signal pins as the timing models
+   * - ``csum_func_ss.lib``, ``csum_func_ff.lib``
+     - timing models of the ``func`` mode, cell ``csum``
+     - OpenROAD ``read_liberty``: the cell, its pins and its arcs
+   * - ``csum.v``
+     - final netlist without taps, fill and decaps
+     - Yosys ``read_verilog`` over the cell and macro Liberty (``-lib``),
+       ``hierarchy -check -top csum``
+   * - ``csum_ss.spef``, ``csum_ff.spef``
+     - parasitics from OpenRCX with the platform's extraction rules
+     - OpenSTA ``read_spef`` onto ``csum.v``, every driver that has a load
+       annotated
+   * - ``csum_func.sdc``, ``csum_shift.sdc``, ``csum_capture.sdc``,
+       ``csum_mbist.sdc``
+     - each mode's constraints as one file
+     - OpenSTA ``read_sdc`` on ``csum.v`` without a warning, and ``func``
+       setup and hold slack reported at each corner
+   * - ``csum_scan.txt``
+     - scan chain description traced from the layout
+     - OpenSTA: every chain's ports and cells are found with their masters,
+       and each chain has the length that its header states
+   * - ``csum_func_ss_clock.txt``, ``csum_func_ff_clock.txt``
+     - clock insertion delay at each corner
+     - (information only)
+
+On the first full pass the views took about 35 minutes to build and 5 to
+read back on one core. The read-back gave a ``func`` setup slack of -49.8 ps
+and a hold slack of -23.9 ps at SS (204.4 ps and -18.4 ps at FF), and the SS
+figures are those of the whole sign-off run on the same layout. The flow at
+0e1af57, which names the macro clock nets apart, built that layout again, and
+``make views-only`` on its final database passed in 39 minutes with the same
+abstract, netlist, constraints, models and clock figures.
+
+A few things about these views are not what one might expect:
+
+- Each timing model is written in an OpenROAD session that holds only its own
+  corner. With both corners loaded, the fast model gets the slow corner's
+  clock-to-output, which would hide hold misses at the top.
+- The models are written from the ``func`` constraints without
+  ``set_driving_cell``, because ``write_timing_model`` adds the clock port's
+  driving cell to every arc. They carry no OCV derate and no clock
+  uncertainty, so the top's own apply to them. ``MODEL_MODES="func shift"``
+  adds models of other modes.
+- The models list VDD and VSS as plain input pins without arcs. Leave them
+  unconnected in timing.
+- ASAP7 has one set of extraction rules, so the two SPEF files hold the same
+  parasitics. Read each one onto its own corner.
+- Each mode file is the mode's SDC read on the final layout with both corners
+  loaded and written out again by OpenSTA, so it stands alone. Times are in ps
+  and capacitances in fF. The port delays refer to the clock pin of one
+  register (``-reference_pin``) whose arrival is nearest the mean of the
+  block's registers at both corners. In a flat analysis of the NIC, those pin
+  names and the cell names of the exceptions take the instance's path as
+  prefix.
+- The SRAM cells (``fakeram7_64x256``, ``fakeram7_128x64`` and
+  ``fakeregfile_128x64``) are empty in the GDS, because the kit has no layout
+  for them. Their LEF and Liberty come from the platform
+  (``$FLOW_HOME/platforms/asap7/lef`` and ``lib/NLDM``), and their timing is
+  typical only, so every figure that depends on them is an estimate.
+
+What is not signed off
+----------------------
+
+The design has not passed sign-off. The first whole sign-off run, on the first
+full pass, gave SIGNOFF FAIL, and every miss stands as a row in the project's
+list of open items. As of that run the open items are the following, and the
+list is to be completed from the run records and the open items of the run
+that is handed off.
+
+============================== =========================================== ======================
+Item                           First full pass                             Required
+============================== =========================================== ======================
+setup at SS                    -49.8 ps in func, capture and mbist         slack at least 0
+hold                           -23.9 ps at SS in func, -193 ps in shift    slack at least 0
+clock insertion and skew       387 ps, skew 110 ps at SS                   350 ps, 80 ps at most
+clock-pin slew                 64.8 ps at TT on 2 pins                     60 ps at most
+slew                           97 pins over 0.32 ns at SS in func          none over
+static IR drop                 11.5% on VDD, 7.2% on VSS (estimate)        2.4% at most
+RTL against the final netlist  451 registers and 40 macro inputs differ    equal
+crossings                      no entry for the held APB registers         every crossing listed
+                               (entries added since, not yet run)
+============================== =========================================== ======================
+
+Until the final run, the views of the first full pass serve only to start the
+NIC's floorplan and timing. Its pin positions, clock insertion and bump
+alignment can all move.
