@@ -1,0 +1,141 @@
+Scan and BIST on the final netlist
+==================================
+
+These runs put the production test of *Qomolangma-CSUM production test* on
+the final netlist of the first whole pass (the layout of 8afc2ed, see
+*First full pass at three checkers*). Because the netlist written by that
+pass has a net named like a cell, which Icarus rejects, every run used the
+copy with renamed nets that the sign-off reruns used (``6_final_netnames.v``,
+the same cells and instance names) and the scan description traced from that
+pass (``csum_scan.txt``). The SDF files were written from the original
+``6_final.odb`` with its ``6_final.spef``, which carry the same instance names.
+All runs were on one CPU shared with other jobs, so the times below are
+CPU times.
+
+Results
+-------
+
+=============================== ============================================ ============ ==================
+Run                             Result                                       CPU time     Figure
+=============================== ============================================ ============ ==================
+scan shift, zero delay          SCAN SHIFT PASS, 16 chains of 1,035 and      9 min 46 s   2,080 shift cycles
+                                1,036 flops, 2 lockup latches checked
+scan shift, SDF at SS (max)     not finished in this session                 over 18 min
+scan shift, SDF at FF (min)     not finished in this session                 over 11 min
+BIST pass run, ``--extended``   MBIST TAP PASS: IDCODE 0x1C5D0001, BYPASS    6 min 33 s   ``mbist_cycles`` 2,980
+                                on 1111 and 0110, abort, clean run
+BIST fault run, ``u_crcres``    MBIST TAP FAIL: fail bits 0100000x           2 min 26 s   no figure
+=============================== ============================================ ============ ==================
+
+The pass and fault runs were each made with flip-flop models of no
+clock-to-output time and again with 10 ps, and each gave the same result
+both times. The CPU times are those of the 10 ps runs.
+
+Scan shift
+----------
+
+The zero-delay run loaded the chains for 2,080 cycles (twice the longest
+chain plus 8) and compared every ``scan_out`` bit from the first bit's
+arrival, then the state of all 16,572 flops and both lockup latches
+(``scan_lockup_3_0`` and ``scan_lockup_4_0``) in the cycle in which the chains
+were full. It ran without a mismatch:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS
+   scan shift: 16 chains of 1035 to 1036 cells and 2 lockup latches, 2080 cycles
+
+Icarus accepts the OpenROAD SDF once two things are dealt with, both in
+``tools/scan_shift.py``. Its SDF reader splits escaped names such as
+``u_buffer\.arrived_index\[0\]\$_SDFF_PP0_`` at the dots, so the netlist and
+the SDF are copied with every escaped name made a plain identifier, and it
+ignores the SDF ``TIMESCALE`` and reads the figures in the time unit of each
+module, so the cell models, the netlist copy and the bench use 1 ps. A small
+case checked both: with the names left escaped the annotator reported
+``Cannot find u_x in scope``, and with a 1 ns unit a 2,000 ps path took
+2,000 ns. Both SDF files annotated without an error, and Icarus warned that
+timing checks are not supported (the delayed signals of ``$setuphold`` become
+copies of the originals) and that six ``ifnone`` paths of the clock gate are
+not supported. The SS and FF runs had used more than 18 and 11 minutes of CPU
+when this record was written and had not finished, so they have no result
+here.
+
+Memory BIST
+-----------
+
+The first pass run stopped at the abort check with ``CORE_STATUS``
+0x00000008: BIST had not taken the memories. After a core reset the ingress
+drops beats up to the next ``tlast`` and counts that as an open packet, so
+with the MAC idle BIST waits for a last beat. The specification says the
+ingress closes "at once if no packet is open", and does not say whether the
+drop after reset is one. The testbench now sends one beat with ``tlast``
+after the resets, and *Qomolangma-CSUM production test* makes it step 1 of
+the procedure. With that beat the pass run gave:
+
+.. code-block:: text
+
+   IDCODE 1c5d0001 at cycle 1860
+   IDCODE 1c5d0001 at cycle 7580
+   abort at cycle 10040: memories returned
+   MBIST register 00000000111 after 3 polls: start 1 done 1 pass 1 fail 00000000
+   FIGURE mbist_cycles 2980
+   MBIST TAP PASS
+
+2,980 cycles is 74 ``tck`` cycles of 40 ``clk`` cycles plus the 20 cycles
+before the first TAP edge, against the limit of 50,000, and agrees with the
+testbench's RTL figure of 2,960.
+
+The fault run, in which BIST runs first after reset, failed:
+
+.. code-block:: text
+
+   MBIST register 0100000x011 after 3 polls: start 1 done 1 pass 0 fail 0100000x
+   ERROR at 4820 ns: BIST reports pass 0 fail 0100000x, expected pass 0 fail 01000000
+
+The stuck bit in ``u_crcres`` was found (fail bit 9), but the fail bit of
+``u_buf0`` is unknown. A dump of a run without the fault shows the same: the
+collar's fail flip-flop of ``u_buf0`` takes X at 3,039.5 ns, in the first
+read of element ⇑r0,w1, from the wrapper's read flops, which hold X because
+the macro's read data stays unknown two cycles longer than that of
+``u_buf1`` to ``u_buf3``. The four macros have the same ``ce_in``, ``we_in``,
+address and (all zero) write data at the first ⇑w0 write at 2,910.5 ns. Giving
+every flip-flop model a 10 ps clock-to-output, so that no macro can sample an
+input in the same instant as the flop that drives it moves, did not change
+the result. A run that follows an aborted run (the pass run above) reports
+no unknown bit. The cause is not found, so the fault run stands as a failing
+run. Until it is understood, a BIST result from the first run after power-up
+of this netlist is not trusted in simulation.
+
+Checks seen to fail
+-------------------
+
+Each check was run once on an input that must fail. A description with the
+lockup latch of chain 4 removed, and one naming ``scan_lockup_3_9``, a latch
+that is not in the netlist, gave:
+
+.. code-block:: text
+
+   SCAN SHIFT FAIL: lockup_dropped.txt:5203: chain 4 lists 0 lockup latches, not 1
+   scan_shift_tb.v:23912: error: Unable to bind wire/reg/memory `dut.scan_lockup_3_9.Q' in `scan_shift_tb'
+   SCAN SHIFT FAIL: iverilog failed, see .../compile.log
+
+A netlist copy with the ``jtag_tdo`` output buffer (``output902``) made an
+``INVx2`` gave a wrong IDCODE, and the script failed on it and on the missing
+figure. The fault run above is a BIST run whose fail bits differ from the
+expected ones and failed in the same way:
+
+.. code-block:: text
+
+   ERROR at 380 ns: jtag_tdo is 1 in Run-Test/Idle after reset
+   ERROR at 1860 ns: IDCODE reads e3a2fffe, expected 1c5d0001
+   MBIST TAP FAIL: the bench reports errors, 0 mbist_cycles figures in the log, expected one
+
+Not run
+-------
+
+- The SDF runs at SS and FF did not finish in this session (see above).
+- ``make test-netlist`` on the final netlist of the next pass was started,
+  with a scan description traced from its database, and had not finished.
+- The capture cycle is not simulated (see the test document).
+- The memory models are typical-only behavioural views, so the BIST figures
+  are cycle counts and say nothing about the macros' timing.
