@@ -95,10 +95,11 @@ own-checks: final
 	CSUM_CELL_START=$(RESULTS)/2_floorplan.odb CSUM_CELL_FINAL=$(F).odb CSUM_SCAN_DESCRIPTION=$(SCAN) taskset -c $(CPUS) openroad -no_init -exit tools/cell_report.tcl
 
 # The sign-off command runs even when an own check fails, and either failure
-# fails the target.
+# fails the target. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 signoff: final
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/csum.toml --out $(BUILD)/signoff || status=1; \
+	taskset -c $(CPUS) signoff run signoff/csum.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -59,7 +59,8 @@ set_false_path -hold -from [get_clocks clk] -to $first_stages
 # The write flag, index and data of a core access stay in pclk flops from
 # before the request is seen until the acknowledge has been seen, and the read
 # data and error stay in clk flops while the acknowledge is up, so paths from
-# these registers alone are bounded to one core period and have no hold check.
+# these registers alone are bounded to one core period at 1 GHz, in shift too,
+# and have no hold check.
 # The bench asserts that they do not change while held. Any other path
 # between pclk and clk is timed in full. Every mode defines both clocks and
 # gets these exceptions: the scan flop's D arcs carry no condition on SE, so
@@ -78,8 +79,8 @@ if {[llength $held_request] != 37 || [llength $held_response] != 33} {
 # would leave these exceptions on deleted cells, so they wait for the scan
 # flops.
 if {[string match SDFH* [get_property [lindex $held_request 0] ref_name]]} {
-  set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
-  set_max_delay $clk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+  set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+  set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
   set_false_path -hold -from $held_request -to [get_clocks clk]
   set_false_path -hold -from $held_response -to [get_clocks pclk]
 }
