@@ -65,16 +65,13 @@ Supplies and bumps
 
 VDD and VSS are the only supplies. Every cell and macro is on them, and there
 is no power switch or second voltage. The supply pins of the block are its M9
-straps, which run the full height of the core. In the grid of the first full
-pass there are seven straps of each rail, 2 um wide, in VDD and VSS pairs
-every 25 um, above M8 straps that run east to west in pairs at a 12.5 um
-pitch.
+straps, which run the full height of the core.
 
 The chip's bump array has a 50 um pitch with VDD and VSS in a checkerboard.
-The power grid script and the ``[power]`` table of the sign-off configuration
-align it half a pitch in from the core's south-west corner, with VDD at the
-south-west bump. Counted from the block's origin (the die's south-west
-corner), the bumps that fell on the block in the first full pass are these:
+The block is placed so that a VDD bump centre lies half a pitch in from the
+core's south-west corner, at (27.16, 27.16) um from the block's origin (the
+die's south-west corner). The core then holds 4 columns by 5 rows of bumps,
+ten of each rail:
 
 ============== ======== ======== ======== ======== ========
 Bump column x  y 27.16  y 77.16  y 127.16 y 177.16 y 227.16
@@ -82,17 +79,27 @@ Bump column x  y 27.16  y 77.16  y 127.16 y 177.16 y 227.16
 27.16 um       VDD      VSS      VDD      VSS      VDD
 77.16 um       VSS      VDD      VSS      VDD      VSS
 127.16 um      VDD      VSS      VDD      VSS      VDD
+177.16 um      VSS      VDD      VSS      VDD      VSS
 ============== ======== ======== ======== ======== ========
 
-That gives VDD eight bumps and VSS seven. Each bump lands on its own rail's
-M9 strap, which runs 6.25 um west of the bump's centre for VDD and 6.25 um
-east for VSS, and sign-off feeds the rail at that point. A bump at
-x = 177.16 um would have its VSS strap outside the core and is not counted.
-The NIC's bump map must therefore have a VDD bump centre at
-(27.16, 27.16) um from the block's origin, modulo the 50 um pitch. The power
-grid is being reworked, so the bump count, the straps and the feed points are
-to be taken again from the sign-off configuration of the run that is handed
-off.
+The east column stands only 2.1 um inside the core, so the straps under each
+bump lie to one side of its centre. Under every bump column a VDD strap on M9
+runs from 3 to 1 um west of the centre and a VSS strap from the centre to
+2 um east. Under every bump row the same pair runs on M8, with VDD south of
+the centre and VSS north. These 2 um straps come in VDD and VSS pairs 1 um
+apart that repeat every 6.25 um over the whole core, and M5, M6 and M7
+straps at a 2.7 um pair pitch connect them to the cells and macros. Both
+straps of a pair lie under the pad, so a bump's V9 vias must land only on the
+strap of its own rail.
+
+Sign-off feeds each bump at one 2 um square where its rail's M9 and M8
+straps cross, at (x - 2, y - 2) um for a VDD bump centred at (x, y) and at
+(x + 1, y + 1) um for a VSS bump. Every bump over the block feeds, so each
+rail has ten feed points. The grid of the first full pass fed only eight VDD
+and seven VSS bumps, because the VSS strap under the east column fell
+outside the core. The bump sites, straps and feed points above are those of
+the grid and sign-off configuration at 5c18180. They are to be taken again
+from the sign-off configuration of the run that is handed off.
 
 The limit is 3% static drop per rail at 1.25 times the power of line-rate,
 minimum-size tunneled traffic with every check on, which is 2.4% at the
@@ -108,16 +115,27 @@ tightened by that amount.
 =========================================== =================== ==================
 Level                                       Share of the limit  Measured figure
 =========================================== =================== ==================
-``csum``, M9 under the bumps to the cells   3% (2.4% at the     11.5% on VDD, 7.2%
-                                            workload's power)   on VSS (first full
-                                                                pass, estimate)
+``csum``, M9 under the bumps to the cells   3% (2.4% at the     1.94% on VDD,
+                                            workload's power)   1.96% on VSS
+                                                                (new grid on a
+                                                                copy of the first
+                                                                full pass,
+                                                                estimate)
 NIC: package, bumps, bump to M9             not budgeted here
 =========================================== =================== ==================
 
-The first full pass is far over its share, and the grid is being reworked for
-that reason. The final figure is to be taken from the sign-off run of the
-database that is handed off. It is an estimate as long as the SRAM power rests
-on their typical-only views.
+The figure comes from the run record *Static IR drop and the power grid*
+(5c18180). The flow was not run again for it. The power wiring of the first
+full pass's routed database was deleted, the new grid was built in its
+place, and sign-off's power, IR and grid checks ran on that copy. The
+workload drew 120.4 mW there, of which 42.1 mW are the macros, whose power
+rests on their typical-only views, so the figure is an estimate. The worst
+cells are the macro clock buffers at the row ends in front of the lane-sum
+memories. Each bump is modelled as one 2 um feed point, while a pad feeds
+every strap of its rail under it, so the real drop is lower by an amount
+that depends on the pad size the chip team chooses. The first full pass's
+own grid gave 11.5% on VDD and 7.2% on VSS. The final figure comes from the
+whole sign-off run of the database that is handed off.
 
 Clocks
 ------
@@ -157,6 +175,16 @@ earliest and latest arrival in their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The specification caps the insertion delay at
 350 ps with 80 ps of skew, and the first full pass is over both (see the last
 section), so the figure will change with the final tree.
+
+The tree now copies each clock gate into every tap region that holds its
+registers, so the gated registers sit as deep in the tree as their ungated
+neighbours. The run record *Clock gates in the H-tree* (e7473f9) built that
+tree on the first full pass's placement and gave an insertion delay of
+256.8 to 317.6 ps at SS (skew 60.8 ps) and 173.8 to 215.9 ps at FF with
+global-route parasitics.
+Those are global-route estimates on a placement that the new power grid will
+change, not final figures, and the table above stays the reference until the
+final database is measured.
 
 Port budgets
 ------------
@@ -219,8 +247,11 @@ logic, and the tester holds them still while the clocks run.
 Test access
 -----------
 
-Scan and memory BIST are described in *Qomolangma-CSUM production test*. For
-the chip the following matters.
+Scan and memory BIST are described in *Qomolangma-CSUM production test*,
+which gives the shift and capture sequence (section Shift and capture), the
+chain description that the tester reads (section Chain description) and the
+TAP sequence of a BIST run (section Running BIST). For the chip the
+following matters.
 
 Scan has 16 chains from ``scan_in[k]`` to ``scan_out[k]``. On the first full
 pass they held 1,035 to 1,036 cells each, with a ``DLLx1`` lockup latch where
@@ -242,7 +273,11 @@ released, outside Shift-DR and Shift-IR. Two instances' ``jtag_tdo`` can
 therefore not share a wire. They are chained (TDO of one into TDI of the
 other) or selected by the chip's TAP. Memory BIST is started and read only
 through the TAP, and it closes the ingress and waits for the datapath to
-drain before it takes the memories.
+drain before it takes the memories. After a core reset the ingress counts
+the beats up to the next ``s_axis_tlast`` as the rest of an open packet, so
+BIST waits until one beat with ``s_axis_tlast`` high has arrived. If the MAC
+has sent nothing since the reset, the chip's test program must send that
+beat first.
 
 A second instance
 -----------------
@@ -256,12 +291,15 @@ The second port's copy uses the same views. It needs the following:
   path runs between them;
 - its own 16 scan chains, or a chip-level multiplexer in front of them, and a
   place in the TAP chain. Both copies return the same IDCODE;
-- the same alignment with the bump array. In the same orientation (R0) its
-  origin sits at the same offset from the bump grid, modulo 50 um, as the
-  first copy's. A copy mirrored about the vertical axis (MY) has its ingress
-  on the east edge and needs a VDD bump centre at (4.28, 27.16) um from its
-  own origin, modulo 50 um, with each VDD strap east of its bump. The bump
-  sites mirror with the block, so its drop is that of the first copy;
+- the same alignment with the bump array, with a VDD bump centre at
+  (27.16, 27.16) um from its own origin. Because the rails alternate, the two
+  origins are then a whole number of bump pitches apart in x and in y, and
+  the two numbers add up to an even number (for example 100 um east, or
+  50 um east and 50 um north). Neither copy is mirrored, as
+  *Qomolangma-CSUM design plan*, section Power grid and IR drop, states,
+  because the straps under each bump lie to one side of its centre and the
+  feed points of sign-off hold for R0. With the same bump sites its drop is
+  that of the first copy;
 - its own IR analysis at the NIC level, since each copy draws its full current
   from the bumps above it;
 - in a flat analysis of the NIC, its own copy of each mode's constraints with
@@ -358,25 +396,71 @@ What is not signed off
 ----------------------
 
 The design has not passed sign-off. The first whole sign-off run, on the first
-full pass, gave SIGNOFF FAIL, and every miss stands as a row in the project's
-list of open items. As of that run the open items are the following, and the
-list is to be completed from the run records and the open items of the run
-that is handed off.
+full pass (8afc2ed), gave SIGNOFF FAIL, and every miss stands as a row in the
+project's list of open items. The first ``make signoff`` from a clean
+checkout, at 0e1af57, built the same placement with the same routed timing
+and also gave SIGNOFF FAIL. Its run record, *First make signoff from a
+clean checkout (0e1af57)*, gives the changes marked in the table. The list is
+to be completed from the run records and the open items of the run that is
+handed off.
 
-============================== =========================================== ======================
-Item                           First full pass                             Required
-============================== =========================================== ======================
-setup at SS                    -49.8 ps in func, capture and mbist         slack at least 0
-hold                           -23.9 ps at SS in func, -193 ps in shift    slack at least 0
-clock insertion and skew       387 ps, skew 110 ps at SS                   350 ps, 80 ps at most
-clock-pin slew                 64.8 ps at TT on 2 pins                     60 ps at most
-slew                           97 pins over 0.32 ns at SS in func          none over
-static IR drop                 11.5% on VDD, 7.2% on VSS (estimate)        2.4% at most
-RTL against the final netlist  451 registers and 40 macro inputs differ    equal
-crossings                      no entry for the held APB registers         every crossing listed
-                               (entries added since, not yet run)
-============================== =========================================== ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 28 22
+
+   * - Item
+     - First full pass
+     - ``make signoff`` at 0e1af57
+     - Required
+   * - setup at SS
+     - -49.8 ps in func, capture and mbist
+     - unchanged
+     - slack at least 0
+   * - hold
+     - -23.9 ps at SS in func, -193 ps in shift
+     - changed: -23.9 ps at SS in every mode (-18.4 ps at FF). The shift
+       miss is gone
+     - slack at least 0
+   * - clock insertion and skew
+     - 387 ps, skew 110 ps at SS
+     - unchanged (same tree)
+     - 350 ps, 80 ps at most
+   * - clock-pin slew
+     - 64.8 ps at TT on 2 pins
+     - unchanged
+     - 60 ps at most
+   * - slew
+     - 97 pins over 0.32 ns at SS in func
+     - unchanged (108 pins at FF)
+     - none over
+   * - static IR drop
+     - 11.5% on VDD, 7.2% on VSS (estimate)
+     - unchanged (first grid)
+     - 2.4% at most
+   * - RTL against the final netlist
+     - 451 registers and 40 macro inputs differ
+     - unchanged
+     - equal
+   * - crossings
+     - no entry for the held APB registers
+     - changed: every crossing listed
+     - every crossing listed
+   * - held-data bound
+     - passed, with the held-data exceptions at 1 GHz only
+     - new miss: 10 ns in shift. The bound is now 1 ns in every mode, not
+       yet run
+     - 1 ns at most
+
+Two rows have estimates for the changes made since that run. The new power
+grid gives 1.94% on VDD and 1.96% on VSS (see Supplies and bumps), and the
+copied clock gates give 256.8 to 317.6 ps at SS with global-route parasitics
+(see Clocks). A run of the whole flow with the new power grid, the clock tree
+with copied gates, the synthesis settings that keep register names (run
+record *RTL comparison of the nordff netlist*) and the ECO stage, which
+repairs timing on the routed parasitics, is in progress. Its figures are not
+in this document yet.
 
 Until the final run, the views of the first full pass serve only to start the
-NIC's floorplan and timing. Its pin positions, clock insertion and bump
-alignment can all move.
+NIC's floorplan and timing. They carry the first grid, so their M9 pins do not
+match the straps described in Supplies and bumps. Pin positions and clock
+insertion can also move.
