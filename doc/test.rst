@@ -269,8 +269,10 @@ before.
 
 The script fails when the testbench reports an error, when the pass line or
 the one ``mbist_cycles`` figure is missing, or when the figure exceeds 50,000.
-On the first routed pass the pass run passes and the fault run fails, because
-the first BIST run after reset reads the fail bit of ``u_buf0`` as unknown
-(see *Scan and BIST on the final netlist*).
+On the first routed pass both runs pass with the corrected SRAM models (fail
+bit 9 alone, 2,960 cycles). With the earlier models the fault run read the
+fail bit of ``u_buf0`` as unknown, because Icarus's ``$isunknown`` of a
+concatenation could see stale bits (see *Scan and BIST on the final
+netlist*).
 The memory models are typical-only behavioural views, so these runs show
 function and cycle counts, not the macros' timing.

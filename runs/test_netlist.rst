@@ -25,11 +25,17 @@ scan shift, SDF at FF (min)     not finished in this session                 ove
 BIST pass run, ``--extended``   MBIST TAP PASS: IDCODE 0x1C5D0001, BYPASS    6 min 33 s   ``mbist_cycles`` 2,980
                                 on 1111 and 0110, abort, clean run
 BIST fault run, ``u_crcres``    MBIST TAP FAIL: fail bits 0100000x           2 min 26 s   no figure
+BIST fault run, ``u_crcres``,   MBIST TAP PASS: fail bits 01000000           2 min 53 s   ``mbist_cycles`` 2,960
+models with the check split
+BIST pass run, ``--extended``,  MBIST TAP PASS, as above                     6 min 6 s    ``mbist_cycles`` 2,980
+models with the check split
 =============================== ============================================ ============ ==================
 
 The pass and fault runs were each made with flip-flop models of no
 clock-to-output time and again with 10 ps, and each gave the same result
-both times. The CPU times are those of the 10 ps runs.
+both times. The CPU times are those of the 10 ps runs. The two runs with the
+split check (see *Unknown fail bit*) were made with 10 ps flip-flops on a CPU
+of their own.
 
 Scan shift
 ----------
@@ -102,9 +108,73 @@ address and (all zero) write data at the first ⇑w0 write at 2,910.5 ns. Giving
 every flip-flop model a 10 ps clock-to-output, so that no macro can sample an
 input in the same instant as the flop that drives it moves, did not change
 the result. A run that follows an aborted run (the pass run above) reports
-no unknown bit. The cause is not found, so the fault run stands as a failing
-run. Until it is understood, a BIST result from the first run after power-up
-of this netlist is not trusted in simulation.
+no unknown bit.
+
+Unknown fail bit
+----------------
+
+The unknown bit comes from the simulator and the macro models, not from the
+design. Both ``fakeram7`` models guard an access with
+``$isunknown({we_in, addr_in})``. In Icarus 13.0 ``$isunknown`` tests every
+bit of the 32-bit words that hold its argument, and for a concatenation the
+bits above its width (bits 7 to 31 here) are not cleared. They hold whatever
+the simulator last left there, so the test can report unknown for inputs that
+are all 0 or 1. The model then drops the write and makes ``rd_out`` unknown.
+A small case shows it, with every bit of the operands set to 0:
+
+.. code-block:: text
+
+   $isunknown of a 7-bit concatenation      1
+   $isunknown of a 32-bit concatenation     0
+   $isunknown of a 38-bit concatenation     1
+   $isunknown(a), $isunknown(b)             0 and 0
+   $countones of the 7-bit concatenation    1
+
+Which instance is hit depends on the simulator's memory layout, not on the
+netlist. A probe that printed the macro inputs of ``u_buf0`` and ``u_buf1``
+at each clock edge from 2,910.5 ns showed ``ce_in``, ``we_in``, ``addr_in``
+and ``wd_in`` known and equal, and in a run that printed the memory words,
+word 0 of ``u_buf0`` stayed unknown through ⇑w0 and ⇑r0,w1 while that of
+``u_buf1`` was written. A print inside the model moved the fault to all four
+buffer macros (fail bits ``0100xxxx``). The regfile model tests its single
+address vector and is not affected, so ``u_lanes0``, ``u_lanes1`` and
+``u_crcres`` never showed it.
+
+The RTL gives the same picture. Icarus does not read the RTL itself (packed
+array parameters in the CRC combine stage), so the RTL was elaborated with
+Yosys and its slang front end (``proc`` and ``bwmuxmap`` only, macros as
+black boxes) and run with the same testbench and models:
+
+=============================================== ============================ ====================
+RTL run                                         Fail bits                    Result
+=============================================== ============================ ====================
+fault ``u_crcres``, models as they are          ``x100xxxx``                 FAIL
+fault ``u_context``, models as they are         ``1000xxxx``                 FAIL
+``--extended``, models as they are              ``00000000``                 PASS, 2,980 cycles
+fault ``u_crcres``, check split                 ``01000000``                 PASS, 2,960 cycles
+fault ``u_context``, check split                ``10000000``                 PASS
+fault ``u_buf0``, check split                   ``00000001``                 PASS, 2,960 cycles
+no fault, first run after reset, check split    ``00000000``                 PASS, 2,960 cycles
+=============================================== ============================ ====================
+
+Exactly the five instances of the two ``fakeram7`` models (fail bits 0 to 3
+and 7) read unknown, and none of the regfile instances.
+
+The fix is in the models: the guard tests each input on its own,
+``$isunknown(we_in) || $isunknown(addr_in)``, which has the same meaning and
+hides no unknown input. With that change the netlist gave:
+
+.. code-block:: text
+
+   MBIST register 01000000011 after 3 polls: start 1 done 1 pass 0 fail 01000000
+   FIGURE mbist_cycles 2960
+   MBIST TAP PASS: fail reported on u_crcres, 2960 cycles
+
+and the ``--extended`` pass run gave the same lines as before, with
+``mbist_cycles`` 2,980. The pass run made before the fix still stands,
+because a dropped read gives unknown data and a dropped write shows at the
+next element's read of that word, unless the word already held the value.
+The failing fault run in the table stays as it was run.
 
 Checks seen to fail
 -------------------
@@ -130,6 +200,15 @@ expected ones and failed in the same way:
    ERROR at 1860 ns: IDCODE reads e3a2fffe, expected 1c5d0001
    MBIST TAP FAIL: the bench reports errors, 0 mbist_cycles figures in the log, expected one
 
+With the split check, the netlist fault run on ``u_crcres`` told to expect
+``u_buf0`` (``--expect u_buf0``) failed as it must:
+
+.. code-block:: text
+
+   MBIST register 01000000011 after 3 polls: start 1 done 1 pass 0 fail 01000000
+   ERROR at 4820 ns: BIST reports pass 0 fail 01000000, expected pass 0 fail 00000001
+   MBIST TAP FAIL: the bench reports errors, 0 mbist_cycles figures in the log, expected one
+
 Not run
 -------
 
@@ -137,5 +216,11 @@ Not run
 - ``make test-netlist`` on the final netlist of the next pass was started,
   with a scan description traced from its database, and had not finished.
 - The capture cycle is not simulated (see the test document).
+- With the split check the netlist ran the ``u_crcres`` fault, the
+  ``--extended`` pass run and the wrong expectation only. Of the other seven
+  fault targets, ``u_context`` and ``u_buf0`` were run on the elaborated RTL
+  and the rest not at all.
+- The scan shift runs do not depend on the macro models and were not
+  repeated.
 - The memory models are typical-only behavioural views, so the BIST figures
   are cycle counts and say nothing about the macros' timing.
