@@ -20,47 +20,48 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 The design is not signed off. RTL freeze is declared at **8afc2ed**
 (`LAYER_CHECKERS` = 3, 112,828 synthesized cells), and the outline is fixed
 at 181.44 x 270.00 um (die) and 177.12 x 265.68 um (core), see
-[doc/plan.rst](doc/plan.rst). The frozen netlist has been routed to GDS with
-no DRC, antenna or LVS error, and the first whole `signoff run` on it gave
-SIGNOFF FAIL: setup misses by 50 ps, hold in shift mode by 193 ps, IR drop is
-11.5% against 2.4%, and the clock tree is 387 ps deep with 110 ps of skew. The
-figures are in [runs/first_pass.rst](runs/first_pass.rst) and
-`runs/signoff.csv`, each open item in `signoff/pending`. The layout of that
-pass came from the flow of 29c1973 (tree and floorplan scripts as at
-a7c5fce and 8afc2ed); the net naming fault it showed is fixed in the tree
-script since, and has not been rebuilt.
+[doc/plan.rst](doc/plan.rst).
+
+The figures below come from the first `make signoff` from a clean checkout,
+at **0e1af57** ([runs/make_pass.rst](runs/make_pass.rst)), which rebuilt the
+first pass's layout exactly and gave SIGNOFF FAIL. Since that commit the
+power grid, the clock tree's gated branches, the synthesis naming and the
+scripted ECO stage have changed (5c18180 to e7473f9), each with an estimate
+in its own record; a whole run on them is the next figure. Each open item
+stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, 8afc2ed |
-| Latency, last beat in to out | at most 12 cycles | 12 | signoff bench, 8afc2ed |
-| March C- through the TAP | at most 50,000 cycles | 2,960 | signoff bench, 8afc2ed |
-| Bench runs | 12 pass | 12 pass | `signoff run --only lock,design,bench,coverage,mutants,gatesim,size`, 8afc2ed |
-| Coverage, lines and branches | 90% | passes | same run |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | same run |
-| Gate-level bench | passes on both netlists | passes on the synthesized and the final netlist | same run; final on the renamed-net copy of the first pass |
-| Cells | at most 150,000 (1.5 x 100,000) | 112,828 | same run (`size`) |
-| Placed setup at SS, func | within about 5% of 1 ns | WNS -15.4 ps, TNS -0.30 ns | CI clone of a7c5fce, `make checks` |
-| Setup after tree and after global route | met | +1.12 ps, then +0.195 ps | first pass |
-| Setup at SS, routed, func | met | -49.8 ps, TNS -3.36 ns | whole signoff run, first pass |
-| Hold, routed | met in every mode | -23.9 ps at SS in func, -193 ps in shift | same |
-| Hold buffers | as few as possible | 12,586 (917.5 um2) | `flow/scripts/hold_buffers.tcl`, first pass |
-| Global route | no overflow, M2 to M7 | 0 overflow, 27.6% usage | first pass |
-| Detailed route, antenna, DRC, LVS | clean | clean (DRC on 103 of 513 windows) | same |
-| Clock insertion, skew | 350 ps, 80 ps | 277 to 387 ps at SS, skew 110 ps | `tools/clock_report.tcl`, routed SPEF |
-| IR drop per rail | at most 2.4% | 11.5% VDD, 7.2% VSS (estimate: typical-only SRAM views) | whole signoff run (renamed-net copy) |
-| SLVT share | at most 28% | 7.0% | `tools/cell_report.tcl` |
-| Scan shift, X check | pass | pass (renamed-net copy) | `tools/scan_shift.py`, `tools/xcheck.py` |
-| RTL against final netlist | equal | 451 registers differ | signoff `rtl` |
+| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, 0e1af57 |
+| Latency, last beat in to out | at most 12 cycles | 12 | signoff bench, 0e1af57 |
+| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL), 2,960 and 2,980 (final netlist) | signoff bench; `make test-netlist` on the first pass's netlist |
+| Bench, coverage, gate-level bench | pass | pass | make signoff, 0e1af57 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; survivor 31 proved equivalent, 3 and 108 caught by unit benches, 9, 17, 103 open | same; [runs/mutants.rst](runs/mutants.rst) |
+| Cells | at most 150,000 | 112,828 | same (`size`) |
+| Setup at SS, routed | met in every mode | -49.8 ps, TNS -3.36 ns (func, capture, mbist) | same |
+| Hold, routed | met in every mode | -23.9 ps at SS, -18.4 ps at FF (scan paths) | same |
+| Global route | no overflow, M2 to M7 | 0 overflow, 27.6% | same |
+| Detailed route, DRC, LVS | clean | clean (DRC on 103 of 513 windows) | same |
+| Crossings | every one listed | pass | same |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 277 to 387 ps at SS, skew 110 ps; the new tree estimates 257 to 318 ps, 61 ps at global route | same; [runs/clock_tree.rst](runs/clock_tree.rst) |
+| Clock-pin slew at TT | 60 ps | 64.8 ps on 2 pins | same |
+| Slew | 0.32 ns | 97 pins over at SS | same |
+| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 11.5% VDD, 7.2% VSS; the new grid estimates 1.94% and 1.96% | same; [runs/ir_grid.rst](runs/ir_grid.rst) |
+| RTL against final netlist | equal | 451 registers differ; 360 points traced to flop naming, fixed in synthesis at 75fd0ef | same; [runs/rtl_compare.rst](runs/rtl_compare.rst) |
+| Scan shift, X check | pass | pass (16 chains of 1,035 to 1,036) | own checks, 0e1af57 |
+| SLVT share | at most 28% | 7.0% | `tools/cell_report.tcl`, first pass |
 
-What is closed: the specification, reference model, RTL of every unit at
-full size with freeze declared, the testbench, constraints by mode with the
-crossing exceptions narrowed to the held registers, the flow to GDS with scan
-stitching, and CI (`make ci`, 18.7 minutes and passing on a clean clone
-of a4f8169, with the source checks and the flow side by side). What is open
-is listed row by row in `signoff/pending`: setup, hold, slew, the clock
-tree, IR drop, the held-data crossing entry and the RTL comparison. Closure
-by class, the hand-off views and release 1.0 have not started.
+What is closed: the specification, reference model, RTL with freeze
+declared, the testbench, constraints by mode with the held-data exceptions in
+every mode, every crossing listed, the flow to GDS by `make signoff` with a
+scripted ECO stage (`make eco`), the test targets on the final netlist
+(`make test-netlist`: scan shift and March C- through the TAP with a fault
+run, see [doc/test.rst](doc/test.rst)), the hand-off views (`make views`,
+each read back by its consumer) and the integration notes
+([doc/integration.rst](doc/integration.rst)). CI (`make ci`) passed in 18.7
+minutes on a clean clone of a4f8169. What is open: setup, hold, slew, clock
+tree, IR drop and the RTL comparison on a whole run with the current flow,
+three mutant survivors, and release 1.0.
 
 ## Tools
 
