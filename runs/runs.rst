@@ -18,6 +18,7 @@ a7c5fce     placement (CI clone)    -15.4     -0.30        -7.6     not run    -
 8afc2ed     detailed route, round 8 -         -            -        -          1,067 112,828    first_pass.rst
 8afc2ed     GDS, whole signoff run  -49.8     -3.36        -193     0          0     112,828    first_pass.rst
 0e1af57     make signoff, clean     -49.8     -3.36        -23.9    0          0     112,828    make_pass.rst
+e7473f9     make signoff, ECO       -33.8     -0.37        +4.2     0          0 (4) 112,762    second_pass.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,

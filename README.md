@@ -13,55 +13,59 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), and the review table in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of the frozen netlist, first pass](runs/first_pass_route.png)
+![Routed layout, second whole run (e7473f9)](runs/second_pass_route.png)
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at **8afc2ed**
-(`LAYER_CHECKERS` = 3, 112,828 synthesized cells), and the outline is fixed
-at 181.44 x 270.00 um (die) and 177.12 x 265.68 um (core), see
-[doc/plan.rst](doc/plan.rst).
+(`LAYER_CHECKERS` = 3), and the outline is fixed at 181.44 x 270.00 um (die)
+and 177.12 x 265.68 um (core), see [doc/plan.rst](doc/plan.rst).
 
-The figures below come from the first `make signoff` from a clean checkout,
-at **0e1af57** ([runs/make_pass.rst](runs/make_pass.rst)), which rebuilt the
-first pass's layout exactly and gave SIGNOFF FAIL. Since that commit the
-power grid, the clock tree's gated branches, the synthesis naming and the
-scripted ECO stage have changed (5c18180 to e7473f9), each with an estimate
-in its own record; a whole run on them is the next figure. Each open item
-stands in `signoff/pending`.
+The figures below come from the second whole `make signoff` from a clean
+checkout, at **e7473f9** ([runs/second_pass.rst](runs/second_pass.rst)):
+new power grid, clock gates copied into the tap regions, synthesis that
+keeps flop names, and the scripted ECO stage. Its sign-off misses are setup
+(-33.8 ps), slew, clock-pin slew, DRC and the GDS wire check (both from the
+ECO stage's write order, fixed in bc6f3da but not rerun), the shift-mode
+bound of the held-data exceptions (fixed in 7adba44, not rerun) and 99
+parser registers in the RTL comparison. The first make run, at 0e1af57, is in
+[runs/make_pass.rst](runs/make_pass.rst). Each open item stands in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, 0e1af57 |
-| Latency, last beat in to out | at most 12 cycles | 12 | signoff bench, 0e1af57 |
-| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL), 2,960 and 2,980 (final netlist) | signoff bench; `make test-netlist` on the first pass's netlist |
-| Bench, coverage, gate-level bench | pass | pass | make signoff, 0e1af57 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; survivor 31 proved equivalent, 3 and 108 caught by unit benches, 9, 17, 103 open | same; [runs/mutants.rst](runs/mutants.rst) |
-| Cells | at most 150,000 | 112,828 | same (`size`) |
-| Setup at SS, routed | met in every mode | -49.8 ps, TNS -3.36 ns (func, capture, mbist) | same |
-| Hold, routed | met in every mode | -23.9 ps at SS, -18.4 ps at FF (scan paths) | same |
-| Global route | no overflow, M2 to M7 | 0 overflow, 27.6% | same |
-| Detailed route, DRC, LVS | clean | clean (DRC on 103 of 513 windows) | same |
+| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, e7473f9 |
+| Latency, last beat in to out | at most 12 cycles | 12 | same |
+| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,960 and 2,980 on the first pass's final netlist, fault run finds the faulty macro | signoff bench; `make test-netlist` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
+| Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, e7473f9 |
+| Mutants | 26 of 30, 14 of 20 control | pass; survivor 31 proved equivalent, 3 and 108 caught by unit benches, 9, 17, 103 open | same; [runs/mutants.rst](runs/mutants.rst) |
+| Cells | at most 150,000 | 112,762 synthesized | same (`size`) |
+| Setup at SS, routed | met in every mode | -33.8 ps, TNS -0.37 ns, 47 endpoints (func, capture, mbist) | same |
+| Hold, routed | met in every mode | met at SS, TT and FF in every mode | same |
+| Global route | no overflow, M2 to M7 | 0 overflow, 29.6% | same |
+| Detailed route | clean | 0 violations, also after the ECO | same |
+| DRC, LVS | clean | 4 rule classes and 17 missing GDS wires from the ECO's write order (fixed in bc6f3da, not rerun) | same |
 | Crossings | every one listed | pass | same |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 277 to 387 ps at SS, skew 110 ps; the new tree estimates 257 to 318 ps, 61 ps at global route | same; [runs/clock_tree.rst](runs/clock_tree.rst) |
-| Clock-pin slew at TT | 60 ps | 64.8 ps on 2 pins | same |
-| Slew | 0.32 ns | 97 pins over at SS | same |
-| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 11.5% VDD, 7.2% VSS; the new grid estimates 1.94% and 1.96% | same; [runs/ir_grid.rst](runs/ir_grid.rst) |
-| RTL against final netlist | equal | 451 registers differ; 360 points traced to flop naming, fixed in synthesis at 75fd0ef | same; [runs/rtl_compare.rst](runs/rtl_compare.rst) |
-| Scan shift, X check | pass | pass (16 chains of 1,035 to 1,036) | own checks, 0e1af57 |
-| SLVT share | at most 28% | 7.0% | `tools/cell_report.tcl`, first pass |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 263.6 to 338.7 ps, skew 75.2 ps at SS; 181.4 to 236.2 ps at FF | `tools/clock_report.tcl`, e7473f9 |
+| Clock-pin slew at TT | 60 ps | 107.7 ps on 16 pins | make signoff, e7473f9 |
+| Slew | 0.32 ns | 66 pins over at SS, 35 at FF | same |
+| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 1.98% VDD, 1.95% VSS | same |
+| RTL against final netlist | equal | 99 parser registers differ (451 and 40 macro inputs at 0e1af57) | same; [runs/rtl_compare.rst](runs/rtl_compare.rst) |
+| Hold buffers | as few as possible | 6,962 (507.5 um2), from 12,586 | `flow/scripts/hold_buffers.tcl`, e7473f9 |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 1,238 samples) | own checks, e7473f9 |
+| SLVT share, utilization | at most 28% | 6.9%, 49.9% to 52.7% | `tools/cell_report.tcl`, e7473f9 |
 
 What is closed: the specification, reference model, RTL with freeze
 declared, the testbench, constraints by mode with the held-data exceptions in
-every mode, every crossing listed, the flow to GDS by `make signoff` with a
-scripted ECO stage (`make eco`), the test targets on the final netlist
-(`make test-netlist`: scan shift and March C- through the TAP with a fault
-run, see [doc/test.rst](doc/test.rst)), the hand-off views (`make views`,
-each read back by its consumer) and the integration notes
-([doc/integration.rst](doc/integration.rst)). CI (`make ci`) passed in 18.7
-minutes on a clean clone of a4f8169. What is open: setup, hold, slew, clock
-tree, IR drop and the RTL comparison on a whole run with the current flow,
-three mutant survivors, and release 1.0.
+every mode, every crossing listed, hold in every mode and corner, IR drop
+(estimate), the clock report's insertion and skew limits, the flow to GDS by
+`make signoff` with a scripted ECO stage (`make eco`), the test targets on the
+final netlist (`make test-netlist`, [doc/test.rst](doc/test.rst)), the
+hand-off views (`make views`, each read back by its consumer) and the
+integration notes ([doc/integration.rst](doc/integration.rst)). CI (`make
+ci`) passed in 23.6 minutes on a clean clone of 7adba44. What is open: setup,
+slew, clock-pin slew, DRC and the GDS wire check, the RTL comparison's parser
+registers, three mutant survivors, and release 1.0.
 
 ## Tools
 
