@@ -27,7 +27,8 @@ new power grid, clock gates copied into the tap regions, synthesis that
 keeps flop names, and the scripted ECO stage. Its sign-off misses are setup
 (-33.8 ps), slew, clock-pin slew, DRC and the GDS wire check (both from the
 ECO stage's write order, fixed in bc6f3da but not rerun), the shift-mode
-bound of the held-data exceptions (fixed in 7adba44, not rerun) and 99
+bound of the held-data exceptions (fixed in 7adba44; the early run of CI
+passes sdc on it) and 99
 parser registers in the RTL comparison. The first make run, at 0e1af57, is in
 [runs/make_pass.rst](runs/make_pass.rst). Each open item stands in
 `signoff/pending`.
