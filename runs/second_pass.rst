@@ -43,14 +43,14 @@ All pass: scan shift through 16 chains of 1,034 to 1,035 flops, the X check
 (1,238 samples), the clock report, the cell report (SLVT 6.9%, utilization
 49.9% to 52.7%, chains within 5%).
 
-====== ====== ============ =========== =========
+====== ====== ============= =========== =========
 Mode   Corner Earliest (ps) Latest (ps) Skew (ps)
-====== ====== ============ =========== =========
-func   SS     263.6        338.7       75.2
-func   FF     181.4        236.2       54.8
-shift  SS     268.2        338.7       70.5
-shift  FF     181.4        236.2       54.8
-====== ====== ============ =========== =========
+====== ====== ============= =========== =========
+func   SS     263.6         338.7       75.2
+func   FF     181.4         236.2       54.8
+shift  SS     268.2         338.7       70.5
+shift  FF     181.4         236.2       54.8
+====== ====== ============= =========== =========
 
 Capture and mbist read as func. The limits are 350 ps and 80 ps; the aim of
 300 ps and 60 ps is missed. The first run read 277 to 387 ps and 110 ps.
@@ -58,15 +58,17 @@ Capture and mbist read as func. The limits are 350 ps and 80 ps; the aim of
 Sign-off
 --------
 
-At the time of this record every check but ``routing``, ``goals`` and
-``record`` had ended:
+::
+
+  SIGNOFF FAIL csum (not signed off): 17 passed; failed: crossings, routing,
+  ir, drc, lvs, sdc, record; open: rtl, slack, clocks, electrical
 
 ========== ====================================================================
 Check      Result
 ========== ====================================================================
 pass       design, size, structure, bench, coverage, equiv, placement, gatesim,
-           grid, power, parasitics, corners, macros, mutants, exceptions,
-           constrained
+           grid, power (119.2 mW), parasitics, corners, macros, mutants,
+           exceptions, constrained, goals
 ir         passes: 1.98% on VDD, 1.95% on VSS (limit 2.4%, estimate: typical-only
            SRAM views); only the stale pending row fails
 crossings  passes; only the stale pending row fails
@@ -81,6 +83,10 @@ rtl        99 registers differ, all in the parser (first run: 451 and 40 macro
 drc        17 database wires missing from the GDS; M2.S.6, M3.S.6, V1.M2.EN.2
            (29,944) and V1.S.3 markers around the parser
 sdc        held-data bound of 10 ns in shift, as in the first make run
+routing    13,606 corner-spacing markers on M2 to M5 (router's checker), with
+           the same cause as drc
+lvs        the same 17 database wires missing from the GDS
+record     figures moved against the first pass's row; not recorded
 ========== ====================================================================
 
 The IR maps of the first make run and this run are
@@ -94,8 +100,9 @@ Cause and next step
 Two faults of the new ECO stage show here. First, the script extracted the
 routed design before it wrote the database, and the extraction drops the
 router's patches, so 17 wires and vias of the database were missing from the
-GDS and M2 enclosure and corner spacing broke around the parser (29,944
-V1.M2.EN.2 markers). Second, the route along the new guides moved the worst
+GDS, M2 enclosure and corner spacing broke around the parser (29,944
+V1.M2.EN.2 markers), and the router's checker found 13,606 corner-spacing
+markers on M2 to M5, where the ECO's own route had ended with none. Second, the route along the new guides moved the worst
 setup by 34 ps after the repair had met it, and left 66 slew misses. Both are
 addressed in bc6f3da: the database is written before the last extraction,
 and the repair keeps 40 ps of setup margin and 20% of slew margin.
