@@ -24,9 +24,9 @@ and 177.12 x 265.68 um (core), see [doc/plan.rst](doc/plan.rst).
 The figures below come from the second whole `make signoff` from a clean
 checkout, at **e7473f9** ([runs/second_pass.rst](runs/second_pass.rst)):
 new power grid, clock gates copied into the tap regions, synthesis that
-keeps flop names, and the scripted ECO stage. Its sign-off misses are setup
-(-33.8 ps), slew, clock-pin slew, DRC and the GDS wire check (both from the
-ECO stage's write order, fixed in bc6f3da but not rerun), the shift-mode
+keeps flop names, and the scripted ECO stage. Its verdict is SIGNOFF FAIL. The misses are setup
+(-33.8 ps), slew, clock-pin slew, routing, DRC and the GDS wire check (the
+last three from the ECO stage's write order, fixed in bc6f3da but not rerun), the shift-mode
 bound of the held-data exceptions (fixed in 7adba44; the early run of CI
 passes sdc on it) and 99
 parser registers in the RTL comparison. The first make run, at 0e1af57, is in
@@ -44,7 +44,7 @@ parser registers in the RTL comparison. The first make run, at 0e1af57, is in
 | Setup at SS, routed | met in every mode | -33.8 ps, TNS -0.37 ns, 47 endpoints (func, capture, mbist) | same |
 | Hold, routed | met in every mode | met at SS, TT and FF in every mode | same |
 | Global route | no overflow, M2 to M7 | 0 overflow, 29.6% | same |
-| Detailed route | clean | 0 violations, also after the ECO | same |
+| Detailed route | clean | 0 router violations, also after the ECO, but sign-off's checker finds 13,606 corner-spacing markers on the database the ECO wrote (same cause as DRC) | same |
 | DRC, LVS | clean | 4 rule classes and 17 missing GDS wires from the ECO's write order (fixed in bc6f3da, not rerun) | same |
 | Crossings | every one listed | pass | same |
 | Clock insertion, skew (own report) | 350 ps, 80 ps | 263.6 to 338.7 ps, skew 75.2 ps at SS; 181.4 to 236.2 ps at FF | `tools/clock_report.tcl`, e7473f9 |
