@@ -209,12 +209,26 @@ With the split check, the netlist fault run on ``u_crcres`` told to expect
    ERROR at 4820 ns: BIST reports pass 0 fail 01000000, expected pass 0 fail 00000001
    MBIST TAP FAIL: the bench reports errors, 0 mbist_cycles figures in the log, expected one
 
+Second whole run's netlist
+--------------------------
+
+``make test-netlist`` on the final netlist of the second whole run (e7473f9,
+its own scan description), with the corrected SRAM models, on one CPU:
+
+====================================== ============================================
+Run                                    Result
+====================================== ============================================
+Scan shift, zero delay                 SCAN SHIFT PASS
+BIST pass run (``--extended``)         MBIST TAP PASS, ``mbist_cycles`` 2,980
+BIST fault run (``u_crcres``)          MBIST TAP PASS, fail reported on u_crcres, 2,960
+====================================== ============================================
+
 Not run
 -------
 
 - The SDF runs at SS and FF did not finish in this session (see above).
-- ``make test-netlist`` on the final netlist of the next pass was started,
-  with a scan description traced from its database, and had not finished.
+- ``make test-netlist`` on the final netlist of 0e1af57 was started, with a
+  scan description traced from its database, and had not finished.
 - The capture cycle is not simulated (see the test document).
 - With the split check the netlist ran the ``u_crcres`` fault, the
   ``--extended`` pass run and the wrong expectation only. Of the other seven

@@ -37,7 +37,7 @@ parser registers in the RTL comparison. The first make run, at 0e1af57, is in
 |---|---|---|---|
 | Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, e7473f9 |
 | Latency, last beat in to out | at most 12 cycles | 12 | same |
-| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,960 and 2,980 on the first pass's final netlist, fault run finds the faulty macro | signoff bench; `make test-netlist` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
+| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 and 2,960 on the final netlist, the fault run reports the faulty macro | signoff bench; `make test-netlist` on the e7473f9 netlist ([runs/test_netlist.rst](runs/test_netlist.rst)) |
 | Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, e7473f9 |
 | Mutants | 26 of 30, 14 of 20 control | pass; survivor 31 proved equivalent, 3 and 108 caught by unit benches, 9, 17, 103 open | same; [runs/mutants.rst](runs/mutants.rst) |
 | Cells | at most 150,000 | 112,762 synthesized | same (`size`) |
@@ -64,7 +64,7 @@ every mode, every crossing listed, hold in every mode and corner, IR drop
 final netlist (`make test-netlist`, [doc/test.rst](doc/test.rst)), the
 hand-off views (`make views`, each read back by its consumer) and the
 integration notes ([doc/integration.rst](doc/integration.rst)). CI (`make
-ci`) passed in 23.6 minutes on a clean clone of 7adba44. What is open: setup,
+ci`) passed in 22.1 minutes on a clean clone of eceaef7. What is open: setup,
 slew, clock-pin slew, DRC and the GDS wire check, the RTL comparison's parser
 registers, three mutant survivors, and release 1.0.
 
