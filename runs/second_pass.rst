@@ -108,9 +108,12 @@ addressed in bc6f3da: the database is written before the last extraction,
 and the repair keeps 40 ps of setup margin and 20% of slew margin.
 
 The clock-pin slew at TT got worse (107.7 ps on 16 pins of
-``u_ingress.beat_data``, 64.8 ps on 2 pins before). These registers sit
-behind one of the new gate copies; why that net got no leaf buffers has not
-been looked at yet.
+``u_ingress.beat_data``, 64.8 ps on 2 pins before). The 16 registers
+hang on one leaf net of the gate copy ``u_ingress.beat_clk_2_2``
+(``clknet_2_1__leaf_u_ingress.beat_clk_2_2``), whose BUFx8 stands at the
+corner of a 27 x 32 um box of sinks, so the leaf wire is long. The tree
+builder's clusters for the copies need a diameter limit (or the groups a
+split by area, not only by height); this has not been tried.
 
 The rtl comparison went from 451 registers and 40 macro inputs to 99
 registers, all in the parser, which the module-level proof of
