@@ -33,7 +33,7 @@ test-netlist-sdf: $(TEST_FLOW)
 	  CSUM_SDF_ODB=$(F).odb CSUM_SDF_SPEF=$(F).spef CSUM_SDF_CORNER=$$corner CSUM_SDF=$(TEST)/sdf_$$corner/6_final.sdf \
 	    taskset -c $(CPUS) openroad -no_init -exit -threads 1 tools/write_sdf.tcl > $(TEST)/sdf_$$corner/write_sdf.log 2>&1 \
 	    || { echo "SDF $$corner not written, see $(TEST)/sdf_$$corner/write_sdf.log"; status=1; continue; }; \
-	  CSUM_SIM_CPU=$(CPUS) tools/scan_shift.py $(F).v $(SCAN) --models $(TEST_MODELS) \
+	  taskset -c $(CPUS) tools/scan_shift.py $(F).v $(SCAN) --models $(TEST_MODELS) \
 	    --sdf $(TEST)/sdf_$$corner/6_final.sdf --delays $$delays --work $(TEST)/sdf_$$corner || status=1; \
 	done; \
 	exit $$status

@@ -8,6 +8,7 @@ import random
 import re
 import subprocess
 import sys
+import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
@@ -16,6 +17,8 @@ VT_LIBRARIES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 # Without CSUM_SIM_CPU the tools keep the CPUs that this script was given.
 CPU = os.environ.get("CSUM_SIM_CPU")
 SHIFT_PERIOD_NS = 10
+# cells in each wrapper of the SDF runs
+SDF_PART_SIZE = 400
 
 
 class Failure(Exception):
@@ -118,8 +121,9 @@ def timing_cell_models(masters, work):
             text += model.read() + "\n"
 
     # The simulator reads SDF figures in the time unit of each module, and
-    # the SDF is in ps.
-    text = re.sub(r"`timescale\s+\S+\s*/\s*\S+", "`timescale 1ps/1ps", text)
+    # the SDF is in ps. A step of 1 fs keeps every figure of an SDF written
+    # with three decimals as it is.
+    text = re.sub(r"`timescale\s+\S+\s*/\s*\S+", "`timescale 1ps/1fs", text)
     models = os.path.join(work, "timing_cells.v")
     modelled = set()
     with open(models, "w") as out:
@@ -138,10 +142,10 @@ def timing_cell_models(masters, work):
     return models
 
 
-def plain_names(netlist, sdf, work):
-    """Copies of the netlist and the SDF in which every escaped name is a plain
+def plain_names(netlist, sdf):
+    """The netlist and the SDF with every escaped name made a plain
     identifier, because the simulator's SDF reader splits escaped names at
-    their dots. Returns the copies and the new name of each escaped one."""
+    their dots. Returns both texts and the new name of each escaped one."""
     with open(netlist) as source:
         text = source.read()
     taken = set(re.findall(r"(?<![\\\w$])[A-Za-z_]\w*", text))
@@ -159,10 +163,7 @@ def plain_names(netlist, sdf, work):
             renamed[name] = candidate
         return renamed[name]
 
-    text = re.sub(r"\\(\S+)(?=\s)", lambda match: plain(match.group(1)), text)
-    plain_netlist = os.path.join(work, "netlist.v")
-    with open(plain_netlist, "w") as out:
-        out.write("`timescale 1ps/1ps\n" + text)
+    netlist_text = re.sub(r"\\(\S+)(?=\s)", lambda match: plain(match.group(1)), text)
 
     # An SDF name with a backslash is the escaped netlist name with its
     # special characters marked one by one.
@@ -177,26 +178,476 @@ def plain_names(netlist, sdf, work):
             return match.group(0)
         return renamed[name]
 
-    text = re.sub(r"(?:\w|\\.)*\\.(?:\w|\\.)*", sdf_plain, text)
+    sdf_text = re.sub(r"(?:\w|\\.)*\\.(?:\w|\\.)*", sdf_plain, text)
     if missing:
         raise Failure(f"{len(missing)} SDF names are not in the netlist, for example {sorted(missing)[0]}")
+    return netlist_text, sdf_text, renamed
 
-    # The simulator's SDF reader rejects the Liberty-style conditions that
-    # OpenSTA writes, such as (COND (~A1 & A2) ...), and then drops the whole
-    # file. Each conditional delay and timing check is written beside an
-    # unconditional one for the same arc, so the conditional ones are left
-    # out: the run then uses the unconditional figure of every arc.
-    text, paths = re.subn(r"\n[ \t]*\(COND [^\n]*\n[ \t]*\(IOPATH [^\n]*", "", text)
-    text, checks = re.subn(r"\n[ \t]*\((?:SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH) [^\n]*\(COND [^\n]*", "", text)
-    if "(COND" in text:
-        raise Failure("the SDF has a condition in a form that is not left out")
-    if text.count("(") != text.count(")"):
-        raise Failure("the SDF's parentheses do not balance once the conditions are left out")
-    print(f"scan shift: {paths} conditional delays and {checks} conditional timing checks left out of the SDF")
-    plain_sdf = os.path.join(work, "netlist.sdf")
-    with open(plain_sdf, "w") as out:
-        out.write(text)
-    return plain_netlist, plain_sdf, renamed
+
+SDF_CHECKS = ("SETUP", "HOLD", "SETUPHOLD", "RECOVERY", "REMOVAL", "RECREM", "WIDTH", "PERIOD", "SKEW", "NOCHANGE")
+
+
+def sdf_entries(text):
+    """Header and CELL entries of an SDF in OpenSTA's layout, which has one
+    delay or timing check a line."""
+    if re.search(r"\d\.\d{4,}", text):
+        raise Failure("the SDF gives figures finer than 1 fs, the step of the simulation, so it must be written "
+                      "with -digits 3")
+    start = text.find("\n (CELL\n")
+    end = text.rstrip().rfind(")")
+    if start < 0 or end < start:
+        raise Failure("the SDF has no CELL entry")
+    header = text[:start + 1]
+    entries = []
+    for block in re.split(r"\n(?= \(CELL\n)", text[start + 1:end].strip("\n")):
+        if block.count("(") != block.count(")"):
+            raise Failure(f"an SDF CELL entry does not balance: {block.splitlines()[:3]}")
+        lines = [line.strip() for line in block.splitlines()]
+        celltype = re.fullmatch(r'\(CELLTYPE "(\S+)"\)', lines[1])
+        instance = re.fullmatch(r"\(INSTANCE\s*(\S*)\)", lines[2])
+        if lines[0] != "(CELL" or not celltype or not instance:
+            raise Failure(f"unexpected SDF CELL entry: {lines[:3]}")
+        entry = {"celltype": celltype.group(1), "instance": instance.group(1),
+                 "paths": [], "conditional": [], "interconnects": [], "checks": 0}
+        section = None
+        index = 3
+        while index < len(lines):
+            line = lines[index]
+            if line in ("(DELAY", "(ABSOLUTE", "(TIMINGCHECK"):
+                section = line
+            elif line == ")":
+                pass
+            elif section == "(ABSOLUTE" and line.startswith("(IOPATH "):
+                entry["paths"].append(line)
+            elif section == "(ABSOLUTE" and line.startswith("(COND ") and index + 1 < len(lines) \
+                    and lines[index + 1].startswith("(IOPATH ") and lines[index + 1].endswith("))"):
+                entry["conditional"].append((line[6:], lines[index + 1][:-1]))
+                index += 1
+            elif section == "(ABSOLUTE" and line.startswith("(INTERCONNECT "):
+                entry["interconnects"].append(line)
+            elif section == "(TIMINGCHECK" and line[1:].split(" ")[0] in SDF_CHECKS:
+                entry["checks"] += 1
+            else:
+                raise Failure(f"unexpected SDF line in {entry['instance'] or entry['celltype']}: {line}")
+            index += 1
+        entries.append(entry)
+    return header, entries
+
+
+def iopath(line):
+    """(IOPATH (posedge CLK) QN (1::2) (3::4)) -> ('(posedge CLK)', 'CLK', 'QN', ['1::2', '3::4'])"""
+    match = re.fullmatch(r"\(IOPATH (\((?:posedge|negedge) (\S+?)\)|\S+) (\S+) ((?:\s*\([^()]*\))+)\)", line)
+    if not match:
+        raise Failure(f"cannot read the SDF path {line}")
+    return match.group(1), match.group(2) or match.group(1), match.group(3), re.findall(r"\(([^()]*)\)", match.group(4))
+
+
+def bound(values):
+    """The earliest and latest of several SDF figures of one transition, as
+    one min::max triple."""
+    earliest, latest = [], []
+    for value in values:
+        if not value.strip():
+            continue
+        fields = value.split(":") if ":" in value else [value] * 3
+        if len(fields) != 3:
+            raise Failure(f"cannot read the SDF figure ({value})")
+        defined = [field for field in fields if field.strip()]
+        earliest.append(min(defined, key=float))
+        latest.append(max(defined, key=float))
+    if not earliest:
+        return ""
+    return f"{min(earliest, key=float)}::{max(latest, key=float)}"
+
+
+def unconditional(entries):
+    """Icarus 13 reads no Liberty-style COND and applies no SDF timing
+    check, so the checks are left out and so is every conditional delay that
+    has an unconditional one for the same arc. An arc with conditional
+    delays only (XOR and XNOR) gets one delay from the earliest to the latest
+    of them, so that it is early in the min run and late in the max run
+    whatever the other input."""
+    dropped = bounded = bounded_cells = checks = 0
+    for entry in entries:
+        covered = {(source, sink) for _, source, sink, _ in map(iopath, entry["paths"])}
+        spans = {}
+        for _, line in entry["conditional"]:
+            edge, source, sink, values = iopath(line)
+            if (source, sink) in covered:
+                dropped += 1
+            else:
+                spans.setdefault((edge, sink), []).append(values)
+        for (edge, sink), value_lists in spans.items():
+            if len({len(values) for values in value_lists}) != 1:
+                raise Failure(f"conditional delays of {entry['instance']} {edge} {sink} differ in their transitions")
+            figures = " ".join(f"({bound(transition)})" for transition in zip(*value_lists))
+            entry["paths"].append(f"(IOPATH {edge} {sink} {figures})")
+            bounded += len(value_lists)
+        bounded_cells += bool(spans)
+        checks += entry["checks"]
+        entry["conditional"] = []
+    print(f"scan shift: {dropped} conditional delays left out of the SDF beside an unconditional one for the same arc")
+    print(f"scan shift: {bounded} conditional delays on {bounded_cells} cells without an unconditional one, "
+          "each arc annotated with the span of its conditions")
+    print(f"scan shift: {checks} timing checks left out of the SDF")
+
+
+def bus_paths(entries, modules):
+    """Icarus 13 reads no bit index in an IOPATH, so the per-bit paths of a
+    macro become one path to its bus, which needs the same figures on every
+    bit. Returns the bus paths of each macro master."""
+    paths = {}
+    for entry in entries:
+        buses = {}
+        plain = []
+        for line in entry["paths"]:
+            edge, source, sink, values = iopath(line)
+            bit = re.fullmatch(r"(\w+)\[(\d+)\]", sink)
+            if bit:
+                buses.setdefault((edge, bit.group(1)), {})[int(bit.group(2))] = " ".join(f"({value})" for value in values)
+            else:
+                plain.append(line)
+        for (edge, bus), figures in sorted(buses.items()):
+            span = modules.get(entry["celltype"], {}).get(bus, ("", None))[1]
+            if edge.startswith("(") or not span or len(figures) != abs(span[0] - span[1]) + 1 \
+                    or len(set(figures.values())) != 1:
+                raise Failure(f"the per-bit paths {edge} -> {bus} of {entry['instance']} are not one bus path")
+            plain.append(f"(IOPATH {edge} {bus} {figures[min(figures)]})")
+            paths.setdefault(entry["celltype"], set()).add((edge, bus))
+        entry["paths"] = plain
+    return paths
+
+
+def module_ports(text):
+    """Direction and range of every port of every module in a Verilog text."""
+    modules = {}
+    for name, header, body in re.findall(r"^\s*module\s+(\w+)\s*(\(.*?\))?\s*;(.*?)^\s*endmodule", text, re.M | re.S):
+        ports = {}
+        declarations = re.findall(r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*(\w+)",
+                                  header)
+        for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(?:logic\s+|wire\s+|reg\s+)?"
+                                                  r"(\[\s*\d+\s*:\s*\d+\s*\])?([^;]*);", body, re.M):
+            declarations += [(direction, width, port.strip()) for port in names.split(",")]
+        for direction, width, port in declarations:
+            span = tuple(int(value) for value in width.strip("[] ").split(":")) if width else None
+            ports[port] = (direction, span)
+        modules[name] = ports
+    return modules
+
+
+def timing_macro_models(models, paths, work):
+    """Copies of the macro models with a specify path for each bus path of
+    the SDF."""
+    copy = os.path.join(work, "timing_macros.sv")
+    with open(copy, "w") as out:
+        for model in models:
+            with open(model) as source:
+                text = source.read()
+            for master, arcs in paths.items():
+                block = "  specify\n" + "".join(f"    ({source} *> {sink}) = 0;\n" for source, sink in sorted(arcs)) \
+                    + "  endspecify\n"
+                text = re.sub(r"(^\s*module\s+%s\b.*?)(^\s*endmodule)" % re.escape(master),
+                              lambda match: match.group(1) + block + match.group(2), text, flags=re.M | re.S)
+            out.write(text + "\n")
+    return copy
+
+
+def connection_bits(expression, buses):
+    """Net bits of a port connection, the most significant first, with None
+    for a constant bit."""
+    expression = expression.strip()
+    if not expression:
+        return []
+    items = expression[1:-1].split(",") if expression.startswith("{") else [expression]
+    bits = []
+    for item in items:
+        item = item.strip()
+        if item in buses:
+            high, low = buses[item]
+            step = -1 if high >= low else 1
+            bits += [f"{item}[{index}]" for index in range(high, low + step, step)]
+        elif re.fullmatch(r"\w+(\[\d+\])?", item) and not re.fullmatch(r"\d\w*", item):
+            bits.append(item)
+        else:
+            bits.append(None)
+    return bits
+
+
+def partition(text, top, cells, size):
+    """The netlist with its cells in wrapper modules of size cells. The
+    annotator finds every name by a linear search of its scope, which takes
+    hours in a flat top of 129,000 cells. A wrapper's ports are the nets
+    that leave it, and no net or cell changes. Returns the netlist and its
+    layout."""
+    match = re.search(r"\bmodule\s+%s\s*\((.*?)\);(.*?)\bendmodule" % re.escape(top), text, re.S)
+    statements = [statement.strip() for statement in match.group(2).split(";") if statement.strip()]
+    ports, wires, buses, assigns, instances = {}, [], {}, [], []
+    for statement in statements:
+        words = statement.split()
+        if words[0] in ("input", "output", "inout", "wire"):
+            width = re.match(r"\w+\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", statement)
+            names = [name.strip() for name in re.sub(r"^\w+\s*(\[[^\]]*\])?", "", statement).split(",")]
+            for name in names:
+                if width:
+                    buses[name] = (int(width.group(1)), int(width.group(2)))
+                if words[0] == "wire":
+                    wires.append(name)
+                else:
+                    ports[name] = words[0]
+        elif words[0] == "assign":
+            assign = re.fullmatch(r"assign\s+(\S+)\s*=\s*(\S+)", statement)
+            if not assign:
+                raise Failure(f"cannot read the netlist statement {statement[:80]}")
+            assigns.append([assign.group(1), assign.group(2)])
+        else:
+            instance = re.fullmatch(r"(\w+)\s+(\w+)\s*\((.*)\)", statement, re.S)
+            if not instance:
+                raise Failure(f"cannot read the netlist statement {statement[:80]}")
+            instances.append({"master": instance.group(1), "name": instance.group(2), "text": statement,
+                              "pins": re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3))})
+
+    # The driver and the loads of every net bit
+    def port_bits(name):
+        if name in buses:
+            high, low = buses[name]
+            return [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+        return [name]
+
+    driver = {}
+    outputs = {bit for name, direction in ports.items() if direction == "output" for bit in port_bits(name)}
+    for name, direction in ports.items():
+        if direction == "input":
+            for bit in port_bits(name):
+                driver[bit] = None
+    for instance in instances:
+        master = cells.get(instance["master"])
+        if master is None:
+            raise Failure(f"no port list for {instance['master']}")
+        instance["bits"] = {}
+        for pin, expression in instance["pins"]:
+            if pin not in master:
+                raise Failure(f"{instance['master']} has no pin {pin}")
+            direction, span = master[pin]
+            bits = connection_bits(expression, buses)
+            width = abs(span[0] - span[1]) + 1 if span else 1
+            if len(bits) != width:
+                raise Failure(f"{instance['name']}.{pin} connects {len(bits)} bits to {width}")
+            for position, bit in enumerate(bits):
+                if bit is None:
+                    continue
+                index = None if not span else span[0] - position if span[0] >= span[1] else span[0] + position
+                instance["bits"][(pin, index)] = bit
+                if direction == "output":
+                    if bit in driver:
+                        raise Failure(f"net {bit} has more than one driver")
+                    driver[bit] = (instance["name"], pin, index)
+
+    # A wire that only carries a cell output to an output port becomes that
+    # port, so that the cell drives the port itself.
+    users = {}
+    for instance in instances:
+        for bit in instance["bits"].values():
+            users[bit] = users.get(bit, 0) + 1
+    by_name = {instance["name"]: instance for instance in instances}
+    for assign in list(assigns):
+        target, source = assign
+        if target in outputs and source in wires and users.get(source) == 1 and driver.get(source):
+            instance = by_name[driver[source][0]]
+            pin, index = driver[source][1:]
+            if index is not None or not re.search(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(source)), instance["text"]):
+                continue
+            instance["text"] = re.sub(r"(\.%s\s*\(\s*)%s(\s*\))" % (pin, re.escape(source)),
+                                      lambda match: match.group(1) + target + match.group(2), instance["text"])
+            instance["bits"][(pin, index)] = target
+            driver[target] = driver.pop(source)
+            wires.remove(source)
+            assigns.remove(assign)
+
+    # Wrappers of consecutive cells. The simulator puts no interconnect
+    # delay on a path from a wrapper's port to a port of the top or to the
+    # same bit of two macros, so the port drivers, the macros and the cells
+    # that drive the macros stay in the top.
+    macro_bits = {bit for instance in instances for (_, index), bit in instance["bits"].items() if index is not None}
+    top_bits = outputs | macro_bits
+    place = {}
+    kept, grouped = [], []
+    for instance in instances:
+        bits = set(instance["bits"].values())
+        pins = cells[instance["master"]]
+        if bits & outputs or any(span for _, span in pins.values()) \
+                or any(pins[pin][0] == "output" and bit in top_bits for (pin, _), bit in instance["bits"].items()):
+            kept.append(instance)
+        else:
+            grouped.append(instance)
+    taken = set(re.findall(r"[A-Za-z_]\w*", text))
+
+    def fresh(base):
+        name = base
+        count = 0
+        while name in taken:
+            count += 1
+            name = f"{base}_{count}"
+        taken.add(name)
+        return name
+
+    parts = []
+    for first in range(0, len(grouped), size):
+        parts.append({"module": fresh(f"{top}_part_{len(parts)}"), "name": fresh(f"part_{len(parts)}"),
+                      "instances": grouped[first:first + size]})
+    for instance in kept:
+        place[instance["name"]] = None
+    for number, part in enumerate(parts):
+        for instance in part["instances"]:
+            place[instance["name"]] = number
+
+    # Wrappers and top (None) that use each net bit
+    used = {}
+    for bit in driver:
+        if driver[bit] is None:
+            used.setdefault(bit, set()).add(None)
+    for bit in outputs:
+        used.setdefault(bit, set()).add(None)
+    for target, source in assigns:
+        for bit in (target, source):
+            used.setdefault(bit, set()).add(None)
+    for instance in instances:
+        for bit in instance["bits"].values():
+            used.setdefault(bit, set()).add(place[instance["name"]])
+    port_name = {}
+    for bit in used:
+        if re.fullmatch(r"\w+", bit):
+            port_name[bit] = bit
+        else:
+            port_name[bit] = fresh(re.sub(r"\W+", "_", bit).strip("_"))
+
+    lines = ["`timescale 1ps/1fs"]
+    top_nets = set()
+    for number, part in enumerate(parts):
+        local, crossing = [], []
+        for instance in part["instances"]:
+            for bit in instance["bits"].values():
+                if used[bit] == {number}:
+                    local.append(bit)
+                else:
+                    crossing.append(bit)
+        local = sorted(set(local))
+        crossing = sorted(set(crossing))
+        part["ports"] = {bit: port_name[bit] for bit in crossing}
+        top_nets.update(crossing)
+        lines.append(f"module {part['module']} ({', '.join(port_name[bit] for bit in crossing)});")
+        for bit in crossing:
+            source = driver.get(bit)
+            inside = source is not None and place[source[0]] == number
+            lines.append(f"  {'output' if inside else 'input'} {port_name[bit]};")
+        for bit in local:
+            lines.append(f"  wire {bit};")
+        for instance in part["instances"]:
+            body = instance["text"]
+            if any(bit != port_name[bit] for bit in instance["bits"].values()):
+                body = re.sub(r"\b(\w+\[\d+\])", lambda found: port_name.get(found.group(1), found.group(1)), body)
+            lines.append(f"  {body};")
+        lines.append("endmodule\n")
+
+    lines.append(f"module {top} ({match.group(1).strip()});")
+    for statement in statements:
+        if statement.split()[0] in ("input", "output", "inout"):
+            lines.append(f"  {statement};")
+    for instance in kept:
+        top_nets.update(instance["bits"].values())
+    for target, source in assigns:
+        top_nets.update((target, source))
+    for wire in wires:
+        if wire in top_nets:
+            lines.append(f"  wire {wire};")
+    for instance in kept:
+        lines.append(f"  {instance['text']};")
+    for part in parts:
+        connections = ", ".join(f".{name}({bit})" for bit, name in part["ports"].items())
+        lines.append(f"  {part['module']} {part['name']} ({connections});")
+    for target, source in assigns:
+        lines.append(f"  assign {target} = {source};")
+    lines.append("endmodule")
+    layout = {"place": place, "parts": parts, "driver": driver, "instances": by_name}
+    print(f"scan shift: {len(grouped)} cells in {len(parts)} wrappers and {len(kept)} in the top "
+          f"for the annotator, {len(top_nets)} nets between them")
+    return "\n".join(lines) + "\n", layout
+
+
+def pin_ref(name):
+    """u_x/A -> ('u_x', 'A', None), u_ram/wd_in[3] -> ('u_ram', 'wd_in', 3),
+    scan_in[3] -> (None, 'scan_in[3]', None)"""
+    if "/" not in name:
+        return None, name, None
+    instance, pin = name.split("/", 1)
+    bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    return (instance, bit.group(1), int(bit.group(2))) if bit else (instance, pin, None)
+
+
+def split_sdf(header, entries, layout, top, work):
+    """One SDF for the top and one for each wrapper, each annotated in its
+    own scope. An interconnect delay goes to the scope of its load, from the
+    driver's pin when the driver is there too and otherwise from the port
+    that brings the net in, which adds no delay. Returns the SDF files and
+    their scopes."""
+    place, parts, driver = layout["place"], layout["parts"], layout["driver"]
+    cells = {number: [] for number in range(len(parts))}
+    cells[None] = []
+    wires = {number: [] for number in range(len(parts))}
+    wires[None] = []
+    for entry in entries:
+        if entry["instance"]:
+            if entry["instance"] not in place:
+                raise Failure(f"SDF cell {entry['instance']} is not in the netlist")
+            cells[place[entry["instance"]]].append(entry)
+            continue
+        if entry["celltype"] != top or entry["paths"]:
+            raise Failure(f"unexpected top SDF entry for {entry['celltype']}")
+        for line in entry["interconnects"]:
+            words = re.fullmatch(r"\(INTERCONNECT (\S+) (\S+) (.*)\)", line)
+            if not words:
+                raise Failure(f"cannot read the SDF line {line}")
+            source, sink = pin_ref(words.group(1)), pin_ref(words.group(2))
+            if sink[0] and sink[0] not in place or source[0] and source[0] not in place:
+                raise Failure(f"an instance of {line} is not in the netlist")
+            scope = place[sink[0]] if sink[0] else None
+            net = layout["instances"][sink[0]]["bits"].get((sink[1], sink[2])) if sink[0] else sink[1]
+            if driver.get(net, "undriven") != (source if source[0] else None) or not source[0] and net != source[1]:
+                raise Failure(f"the netlist does not connect {line}")
+            if scope is not None and (source[0] is None or place[source[0]] != scope):
+                if net not in parts[scope]["ports"]:
+                    raise Failure(f"the load of {line} is not on a port of its wrapper")
+                name = parts[scope]["ports"][net]
+            elif scope is None and source[0] is not None and place[source[0]] is not None:
+                if sink[0] is None:
+                    raise Failure(f"{line} runs from a wrapper to a port of the top")
+                part = parts[place[source[0]]]
+                if net not in part["ports"]:
+                    raise Failure(f"the driver of {line} is not on a port of its wrapper")
+                name = f"{part['name']}/{part['ports'][net]}"
+            else:
+                name = words.group(1)
+            wires[scope].append(f"(INTERCONNECT {name} {words.group(2)} {words.group(3)})")
+
+    annotations = []
+    folder = os.path.join(work, "sdf")
+    os.makedirs(folder, exist_ok=True)
+    for scope in [None] + list(range(len(parts))):
+        celltype = top if scope is None else parts[scope]["module"]
+        body = []
+        if wires[scope]:
+            body.append(f' (CELL\n  (CELLTYPE "{celltype}")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n    '
+                        + "\n    ".join(wires[scope]) + "\n   )\n  )\n )")
+        for entry in cells[scope]:
+            if entry["paths"]:
+                body.append(f' (CELL\n  (CELLTYPE "{entry["celltype"]}")\n  (INSTANCE {entry["instance"]})\n'
+                            "  (DELAY\n   (ABSOLUTE\n    " + "\n    ".join(entry["paths"]) + "\n   )\n  )\n )")
+        if not body:
+            continue
+        path = os.path.abspath(os.path.join(folder, f"{top if scope is None else parts[scope]['name']}.sdf"))
+        with open(path, "w") as out:
+            out.write(header + "\n".join(body) + "\n)\n")
+        annotations.append((path, "dut" if scope is None else f"dut.{parts[scope]['name']}"))
+    return annotations
 
 
 def read_description(path):
@@ -246,11 +697,13 @@ def bit_ref(port):
     return (match.group(1), int(match.group(2))) if match else (port, None)
 
 
-def escaped(name):
-    return "\\" + name.replace("\\", "") + " "
+def escaped(name, wrappers=None):
+    plain = "\\" + name.replace("\\", "") + " "
+    wrapper = (wrappers or {}).get(name.replace("\\", ""))
+    return f"{wrapper}.{plain}" if wrapper else plain
 
 
-def write_bench(path, top, ports, chains, holds, seed, sdf=None):
+def write_bench(path, top, ports, chains, holds, seed, annotations=None, wrappers=None):
     rng = random.Random(seed)
     longest = max(chain["length"] for chain in chains)
     cycles = 2 * longest + 8
@@ -260,8 +713,9 @@ def write_bench(path, top, ports, chains, holds, seed, sdf=None):
             raise Failure(f"{name} is not an input of {top}")
 
     # The SDF runs count in ps, like the SDF.
+    sdf = bool(annotations)
     unit = 1000 if sdf else 1
-    lines = [f"`timescale 1{'ps' if sdf else 'ns'}/1ps", "module scan_shift_tb;"]
+    lines = [f"`timescale {'1ps/1fs' if sdf else '1ns/1ps'}", "module scan_shift_tb;"]
     for name, (direction, bits) in sorted(ports.items()):
         lines.append(f"  {'reg' if direction == 'input' else 'wire'} [{bits - 1}:0] {name};")
     lines.append(f"  {top} dut ({', '.join(f'.{name}({name})' for name in sorted(ports))});")
@@ -276,7 +730,10 @@ def write_bench(path, top, ports, chains, holds, seed, sdf=None):
     # The latest change of scan_out after a clock edge shows that the
     # delays were annotated.
     if sdf:
-        lines.append(f"  initial $sdf_annotate(\"{sdf}\", dut);")
+        lines.append("  initial begin")
+        for file, scope in annotations:
+            lines.append(f"    $sdf_annotate(\"{file}\", {scope});")
+        lines.append("  end")
         lines.append("  realtime edge_time = 0;")
         lines.append("  realtime settle = 0;")
         lines.append(f"  always @(posedge {clocks[0]}) edge_time = $realtime;")
@@ -308,12 +765,12 @@ def write_bench(path, top, ports, chains, holds, seed, sdf=None):
             for chain in chains:
                 for position, name, inverted in chain["cells"]:
                     held = patterns[chain["index"]][cycle - position + 1] ^ inverted
-                    lines.append(f"    check(\"chain {chain['index']} cell {position}\", dut.{escaped(name)}.QN, {1 - held});")
+                    lines.append(f"    check(\"chain {chain['index']} cell {position}\", dut.{escaped(name, wrappers)}.QN, {1 - held});")
                 # A lockup latch closed at the edge on the bit that the cell
                 # before it held until then.
                 for after, name, inverted in chain["lockups"]:
                     held = patterns[chain["index"]][cycle - after] ^ inverted
-                    lines.append(f"    check(\"chain {chain['index']} lockup {name}\", dut.{escaped(name)}.Q, {held});")
+                    lines.append(f"    check(\"chain {chain['index']} lockup {name}\", dut.{escaped(name, wrappers)}.Q, {held});")
         lines.append(f"    #{unit}; {' '.join(f'{clock} = 0;' for clock in clocks)}")
     if sdf:
         lines.append("    $display(\"SCAN OUT SETTLES %0.3f ns after the clock edge\", settle / 1000);")
@@ -344,46 +801,67 @@ def main():
         os.makedirs(arguments.work, exist_ok=True)
         ports, masters = read_netlist(arguments.netlist, arguments.top)
         chains, holds = read_description(arguments.description)
+        for model in arguments.models:
+            if not os.path.isfile(model):
+                raise Failure(f"model {model} does not exist")
         netlist = arguments.netlist
-        sdf = None
+        macros = arguments.models
+        annotations = wrappers = None
         options = []
         if arguments.sdf:
             if not os.path.isfile(arguments.sdf):
                 raise Failure(f"SDF {arguments.sdf} does not exist")
-            netlist, sdf, renamed = plain_names(arguments.netlist, arguments.sdf, arguments.work)
-            sdf = os.path.abspath(sdf)
+            netlist_text, sdf_text, renamed = plain_names(arguments.netlist, arguments.sdf)
+            header, entries = sdf_entries(sdf_text)
+            del sdf_text
+            unconditional(entries)
+            models = timing_cell_models(masters, arguments.work)
+            modules = {}
+            for model in [models] + arguments.models:
+                with open(model) as source:
+                    modules.update(module_ports(source.read()))
+            macro_paths = bus_paths(entries, modules)
+            macros = [timing_macro_models(arguments.models, macro_paths, arguments.work)]
+            netlist_text, layout = partition(netlist_text, arguments.top, modules, SDF_PART_SIZE)
+            netlist = os.path.join(arguments.work, "netlist.v")
+            with open(netlist, "w") as out:
+                out.write(netlist_text)
+            annotations = split_sdf(header, entries, layout, arguments.top, arguments.work)
+            wrappers = {name: layout["parts"][number]["name"] for name, number in layout["place"].items()
+                        if number is not None}
             for chain in chains:
                 chain["cells"] = [(position, renamed.get(name.replace("\\", ""), name), inverted)
                                   for position, name, inverted in chain["cells"]]
                 chain["lockups"] = [(after, renamed.get(name.replace("\\", ""), name), inverted)
                                     for after, name, inverted in chain["lockups"]]
-            models = timing_cell_models(masters, arguments.work)
             options = ["-gspecify", "-ginterconnect", f"-T{arguments.delays}"]
         else:
             models = cell_models(masters, arguments.work)
         bench = os.path.join(arguments.work, "scan_shift_tb.v")
-        cycles = write_bench(bench, arguments.top, ports, chains, holds, arguments.seed, sdf)
-        for model in arguments.models:
-            if not os.path.isfile(model):
-                raise Failure(f"model {model} does not exist")
+        cycles = write_bench(bench, arguments.top, ports, chains, holds, arguments.seed, annotations, wrappers)
         binary = os.path.join(arguments.work, "scan_shift.vvp")
+        started = time.monotonic()
         run(["iverilog", "-g2012"] + options + ["-o", binary, "-s", "scan_shift_tb", bench, netlist, models]
-            + arguments.models, os.path.join(arguments.work, "compile.log"))
+            + macros, os.path.join(arguments.work, "compile.log"))
+        compiled = time.monotonic()
         log = os.path.join(arguments.work, "scan_shift.log")
         run(["vvp", "-n", binary], log)
+        print(f"scan shift: compile {compiled - started:.0f} s, simulation {time.monotonic() - compiled:.0f} s")
         with open(log) as source:
             output = source.read()
 
         # The annotator reports every construct that it skips, so its
         # warnings are counted by kind rather than printed.
         lines = output.splitlines()
-        annotator = [line for line in lines if line.startswith("SDF ")]
-        print("\n".join(line for line in lines if not line.startswith("SDF ")).strip())
+        annotator = [line for line in lines if re.match(r"SDF |VPI error|Error: |\s+port[12] = ", line)]
+        print("\n".join(line for line in lines if line not in annotator).strip())
         lengths = [chain["length"] for chain in chains]
         lockups = sum(len(chain["lockups"]) for chain in chains)
         print(f"scan shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} cells and {lockups} lockup latches, "
               f"{cycles} cycles")
-        if sdf:
+        if not any(line.startswith("SCAN SHIFT ") for line in lines):
+            raise Failure(f"the simulation stopped before its last cycle, see {log}")
+        if annotations:
             kinds = {}
             for line in annotator:
                 kind = re.sub(r"^(SDF \w+):.*?:\s*", r"\1: ", line)
@@ -391,7 +869,7 @@ def main():
                 kinds[kind] = kinds.get(kind, 0) + 1
             for kind, count in sorted(kinds.items(), key=lambda item: -item[1])[:10]:
                 print(f"annotator: {count} x {kind}")
-            if any(line.startswith("SDF ERROR") for line in annotator):
+            if any(re.match(r"SDF ERROR|VPI error|Error: ", line) for line in annotator):
                 raise Failure(f"the annotator could not read {arguments.sdf}")
             settle = re.search(r"^SCAN OUT SETTLES ([\d.]+) ns", output, re.M)
             if not settle or float(settle.group(1)) <= 0:

@@ -34,5 +34,7 @@ foreach library $libraries {
 read_db $::env(CSUM_SDF_ODB)
 read_spef $::env(CSUM_SDF_SPEF)
 
-write_sdf -divider / -digits 4 -no_timestamp $::env(CSUM_SDF)
+# Three decimals in ps are the 1 fs step of the scan simulation, which then
+# uses every figure as written.
+write_sdf -divider / -digits 3 -no_timestamp $::env(CSUM_SDF)
 puts "sdf: $corner delays of [[ord::get_db_block] getName] in $::env(CSUM_SDF)"
