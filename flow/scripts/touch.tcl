@@ -141,28 +141,60 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # kept its wires, far from any change (the scan enable pin of
 # u_check.u_parser.tail[753] on the fourth run's database, twice). The nets
 # of the pins that it names lose their wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  puts "touch: route attempt $attempt stopped: $message"
-  set blocked {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+proc route_changed {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    puts "touch: route attempt $attempt stopped: $message"
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "touch: no pin $pin in the design"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend blocked $net }
     }
-    if {$iterm eq "NULL"} {
-      error "touch: no pin $pin in the design"
+    if {![llength $blocked] || $attempt >= 4} {
+      error "touch: detailed route failed: $message"
     }
-    set net [$iterm getNet]
-    if {$net ne "NULL"} { lappend blocked $net }
+    puts "touch: [llength $blocked] nets named, [destroy_wires $blocked] wires removed"
   }
-  if {![llength $blocked] || $attempt >= 4} {
-    error "touch: detailed route failed: $message"
+}
+
+# The kept wires do not move for the new ones: on the run of f8c6102 the
+# router ended with 109 violations, mostly between the long enable nets of
+# the skid gates and wires beside them. So the signal nets named in the
+# remaining violations lose their wires and the route runs again.
+set report $::env(REPORTS_DIR)/5_6_touch_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete -force $report
+  route_changed $route_args
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set violations [regexp -all {violation type:} $text]
+  puts "touch: route round $round left $violations violations"
+  if {!$violations} break
+  if {$round >= 3} {
+    error "touch: $violations routing violations after $round rounds, see $report"
   }
-  puts "touch: [llength $blocked] nets named, [destroy_wires $blocked] wires removed"
+  set named {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set named [$net getName] $net
+  }
+  puts "touch: [dict size $named] nets named in violations, [destroy_wires [dict values $named]] wires removed"
 }
 if {![design_is_routed]} {
   error "touch: the design has unrouted nets"
