@@ -29,7 +29,7 @@ ORFS := taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_TOP_PARAMS='LAYER_CHECKERS $(LAYER_CHECKERS)'
 STAGE := tools/stage
 
-.PHONY: all synth floorplan place checks cts grt route eco vt touch final own-checks signoff
+.PHONY: all synth floorplan place checks cts grt route eco vt final own-checks signoff
 .PHONY: early check-floorplan picture congestion ci design clean
 
 all: checks
@@ -81,16 +81,11 @@ eco: route
 
 # LVT to SLVT swaps on the extracted parasitics, which need no new wires
 vt: eco
-	$(STAGE) vt $(RESULTS)/5_5_vt.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef flow/scripts/vt_swap.tcl -- \
+	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef flow/scripts/vt_swap.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
 
-# the last misses, with only the changed nets routed again
-touch: vt
-	$(STAGE) touch $(RESULTS)/5_route.odb $(RESULTS)/5_5_vt.odb $(RESULTS)/5_4_eco_after.spef flow/scripts/touch.tcl -- \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/touch.tcl RUN_LOG_NAME_STEM=5_6_touch
-
 # final report and GDS
-final: touch
+final: vt
 	$(STAGE) final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/scripts/final_rc.tcl -- \
 	  $(ORFS) do-finish do-gds
 

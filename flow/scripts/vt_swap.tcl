@@ -135,5 +135,5 @@ vt_report "after the swap"
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -fields {fanout cap slew}
 
-orfs_write_db $::env(RESULTS_DIR)/5_5_vt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_vt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
