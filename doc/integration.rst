@@ -475,6 +475,13 @@ with a port skew of 26.9 ps at SS. The own clock report gives 290.6 to
 366.8 ps at SS (skew 76.2 ps) and 194.5 to 252.5 ps at FF, so the insertion
 delay is still 16.8 ps over the specification's 350 ps at SS.
 
+The fifth whole run (run record *Fifth whole run*, afe3686 with the same
+flow at 151ae6a) passes every sign-off check but slack, with hold missing by
+7.3 ps at FF on the same three scan paths and setup by 10.3 ps at SS on the
+same gate enable. Its own clock report gives 290.9 to 365.7 ps at SS (skew
+74.8 ps) and 194.8 to 251.9 ps at FF. The fourth run's views stay the ones to
+start from, since the two layouts differ only in the ECO's hold buffers.
+
 Until the final run, the views of the first full pass serve only to start the
 NIC's floorplan and timing. They carry the first grid, so their M9 pins do not
 match the straps described in Supplies and bumps. Pin positions and clock

@@ -129,6 +129,21 @@ message. The script fails if the annotator reports an error, or if
 ``scan_out`` never changes later than the clock edge, which would mean that
 no delay was applied.
 
+Icarus's annotator looks up every SDF entry by a linear search of its scope,
+so the flat netlist of about 129,000 cells would take about two hours to
+annotate. The script therefore puts the cells into wrapper modules of 400
+each (nets stay whole, and the wrappers' ports add no delay) and splits the
+SDF into one file a wrapper, which annotate in about 70 s. Port drivers,
+macros and the cells that drive macros stay in the top. The SDF is written
+with three decimals in ps and simulated at a 1 fs step, so every figure is
+used as written. Icarus rejects OpenSTA's Liberty-style conditions, so a
+conditional delay next to an unconditional one for the same arc is left out,
+and an arc with only conditional figures (every XOR and XNOR) gets one delay
+from the earliest to the latest of them. The script prints each count.
+With exact delays most events fall on times of their own, and Icarus's
+scheduler then takes 3 to 8 s a shift cycle, so one corner runs for about
+two and a half hours.
+
 =================================== ======================================================
 Command                             Runs
 =================================== ======================================================

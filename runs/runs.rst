@@ -22,6 +22,8 @@ e7473f9     make signoff, ECO       -33.8     -0.37        +4.2     0          0
 fb2ab7f     make signoff, ECO, vt   +4.2      0            -6.7     0          0     112,388    third_pass.rst
 f8e85ea     clock tree (stopped)    -         -            -        not run    -     -          fourth_pass.rst
 036da4b     make signoff, ECO, vt   -13.1     -0.013       -6.9     0          0     112,396    fourth_pass.rst
+afe3686     make signoff, ECO, vt   -10.3     -0.010       -7.3     0          0     112,396    fifth_pass.rst
+16cb926     touch stage (trial)     +8.7      0            +4.7     -          109   112,396    fifth_pass.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -29,5 +31,7 @@ both 3:2 at 50% starting utilisation.
 
 The fb2ab7f row gives setup in func at SS; shift mode read -2.27 ns on one
 port path from the held-data bound (see its record). Hold is at FF. The
-f8e85ea run was stopped when CI failed on that commit, and the 036da4b row
-gives setup at SS in func and hold at FF.
+f8e85ea run was stopped when CI failed on that commit, and the 036da4b and
+afe3686 rows give setup at SS in func and hold at FF. The afe3686 run ended
+its flow at 151ae6a, which has the same flow. The touch trial's figures are
+the flow's own STA on a layout with 109 routing violations.

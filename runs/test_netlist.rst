@@ -1,6 +1,63 @@
 Scan and BIST on the final netlist
 ==================================
 
+SDF runs on the fourth run's netlist (151ae6a)
+----------------------------------------------
+
+Icarus's annotator finds each SDF cell by a linear walk of its scope's
+children, and each end of an interconnect by a linear search of every object
+in the top scope, so on the flat netlist one cell entry took 9 to 30 ms and
+one interconnect entry about 20 ms. With 104,000 cell entries and 303,723
+interconnect entries that is two hours or more before the first cycle, which
+is why both SDF runs of the fourth run stayed silent. Measured on CPU 14 with
+a bench of no cycles:
+
+=============================================== ==========================
+Load                                            Time
+=============================================== ==========================
+compile, flat netlist                           22.6 s, 3.2 GB
+vvp load without SDF                            24.0 s
+plus the first 1,000 cell entries               33.2 s
+plus the first 4,000 interconnect entries       103.1 s
+whole SDF in 318 parts, cells in wrappers       72.7 s
+=============================================== ==========================
+
+``tools/scan_shift.py`` now puts the cells into wrappers of 400 and
+annotates one SDF part per wrapper (see *Qomolangma-CSUM production test*,
+*Scan*). The SDF is written with three decimals and simulated at 1 fs, where
+the old runs rounded every figure to 1 ps and lost most wire delays. The
+rewrite also mended three faults that would have failed the old runs had
+they finished: XOR and XNOR cells, whose delays are all conditional, were
+left with empty ``ABSOLUTE`` blocks that Icarus rejects; the macros' per-bit
+paths could not be read; and the wire delays of ``scan_out[6]`` and
+``scan_out[7]`` passed through an ``assign`` that Icarus cannot annotate.
+
+Both corners ran on the fourth run's ``6_final`` with ``make
+test-netlist-sdf``, each on one CPU beside the fifth whole run.
+
+.. code-block:: text
+
+   scan shift: 140100 conditional delays left out of the SDF beside an unconditional one for the same arc
+   scan shift: 99092 conditional delays on 24773 cells without an unconditional one, each arc annotated with the span of its conditions
+   scan shift: 634299 timing checks left out of the SDF
+   scan shift: 126760 cells in 317 wrappers and 2207 in the top for the annotator, 70019 nets between them
+
+=============================== ============================================ ==================
+Run                             Result                                       Time
+=============================== ============================================ ==================
+scan shift, SDF at FF (min)     SCAN SHIFT PASS, 16 chains of 1,034 and      compile 25 s,
+                                1,035 flops, 2 lockup latches, 2,078         simulation 9,464 s
+                                cycles; scan out settles 0.324 ns after
+                                the clock edge
+scan shift, SDF at SS (max)     no result yet: still in the simulator 2 h    started 19:35
+                                45 min after it started
+=============================== ============================================ ==================
+
+With exact delays nearly every event falls on a time of its own, and 89% of
+the simulation time goes to Icarus's event scheduler, so a corner takes two
+and a half hours or more. The fifth run's netlist was not simulated with
+delays, since its layout differs from the fourth's only in ECO buffers.
+
 Fourth whole run (036da4b)
 --------------------------
 

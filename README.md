@@ -21,45 +21,48 @@ The design is not signed off. RTL freeze is declared at **8afc2ed**
 (`LAYER_CHECKERS` = 3), and the outline is fixed at 181.44 x 270.00 um (die)
 and 177.12 x 265.68 um (core), see [doc/plan.rst](doc/plan.rst).
 
-The figures below come from the fourth whole `make signoff` from a clean
-checkout, at **036da4b** ([runs/fourth_pass.rst](runs/fourth_pass.rst),
-recorded in `runs/signoff.csv`), unless a row names another run. Its verdict
-is SIGNOFF FAIL with 25 checks passed. The only timing misses are open in
-`signoff/pending` under `csum:slack`: hold -6.9 ps at FF on 3 endpoints and
-setup -13.1 ps at SS on one clock-gate enable, both left by the ECO stage
-(its route redraws every wire, the clock tree's too, and moves hold and
-setup by more than its margins; an incremental route crashed the router).
-`clocks` and `electrical` failed only on their pending rows, which no longer
-cover a miss and are removed. Clock-pin slew, slew at every corner,
-the shift port path, RTL comparison, DRC, LVS, routing and IR drop pass.
-The own clock report puts the latest register at 366.8 ps at SS, over its
-350 ps limit, with skew 76.2 ps within its 80 ps.
-Earlier runs: [runs/third_pass.rst](runs/third_pass.rst) (fb2ab7f),
+The figures below come from the fifth whole `make signoff`, started from a
+clean checkout of afe3686 and ended on the same flow at 151ae6a
+([runs/fifth_pass.rst](runs/fifth_pass.rst), recorded in `runs/signoff.csv`),
+unless a row names another run. Its verdict is SIGNOFF OPEN: 27 checks pass,
+`clocks` and `electrical` among them, and only `slack` is open, under its
+row in `signoff/pending`. Hold misses by 7.3 ps at FF on 3 scan paths and
+setup by 10.3 ps at SS on one clock-gate enable, both left by the ECO stage,
+whose route redraws every wire, the clock tree's too. A touch stage that
+routes only the changed nets met both by the flow's count but left 109
+routing violations, so it is not in the flow. The setup path exists because
+`m_axis_tready` reaches the egress clock-gate enables through logic, where
+the plan asks that every input lands in a flop. The own clock report puts
+the latest register at 365.7 ps at SS, over its 350 ps limit, with skew
+74.8 ps within its 80 ps.
+Earlier runs: [runs/fourth_pass.rst](runs/fourth_pass.rst) (036da4b),
+[runs/third_pass.rst](runs/third_pass.rst) (fb2ab7f),
 [runs/second_pass.rst](runs/second_pass.rst) (e7473f9),
 [runs/make_pass.rst](runs/make_pass.rst) (0e1af57).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, 036da4b |
+| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, fifth run |
 | Latency, last beat in to out | at most 12 cycles | 12 | same |
 | March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the 036da4b final netlist, the fault run reports `u_crcres` | signoff bench; `make test-netlist` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
-| Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, 036da4b |
+| Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, fifth run |
 | Mutants | 26 of 30, 14 of 20 control | pass (90% and 90%); every survivor settled: 9, 17, 31 and 103 proved equivalent (`make proofs`), 3 and 108 caught by unit benches | same; [runs/mutants.rst](runs/mutants.rst) |
 | Cells | at most 150,000 | 112,396 synthesized | same (`size`) |
-| RTL against final netlist | equal | pass: 18,224 of 18,276 registers proved, 64 random runs without a difference | same |
-| Setup at SS, routed | met in every mode | -13.1 ps on 1 endpoint in func, capture, mbist; shift met | same |
-| Hold, routed | met in every mode | met at SS and TT; -6.9 ps at FF on 3 endpoints | same |
+| RTL against final netlist | equal | pass (fifth run); on the fourth run 18,224 of 18,276 registers proved, 64 random runs without a difference | same |
+| Setup at SS, routed | met in every mode | -10.3 ps on 1 endpoint in func, capture, mbist; shift met | same |
+| Hold, routed | met in every mode | met at SS and TT; -7.3 ps at FF on 3 endpoints | same |
 | Global route | no overflow, M2 to M7 | 0 overflow | same |
 | Detailed route, DRC, LVS | clean | routing 0 violations; DRC 258 rules pass, no GDS wire missing; LVS pass | same |
 | Crossings | every one listed | pass | same |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 290.6 to 366.8 ps, skew 76.2 ps at SS (insertion fails); 194.5 to 252.5 ps at FF | `tools/clock_report.tcl`, 036da4b |
-| Clock-pin slew at TT | 60 ps | 39.5 ps | make signoff, 036da4b |
-| Port skew of clk at SS | 50 ps | 26.9 ps | same |
-| Slew | 0.32 ns | 0.313 ns at SS, 0.263 ns at FF, none over | same |
-| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 1.93% VDD, 1.99% VSS | same |
-| Power (estimate) | reported | 121.3 mW at TT on the workload | same |
-| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 1,238 samples) | own checks, 036da4b |
-| SLVT share, utilization | at most 28% | 8.2%, 49.9% to 53.3% | `tools/cell_report.tcl`, 036da4b |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 290.9 to 365.7 ps, skew 74.8 ps at SS (insertion fails); 194.8 to 251.9 ps at FF | `tools/clock_report.tcl`, fifth run |
+| Clock-pin slew at TT | 60 ps | 39.5 ps (fourth run); pass (fifth run) | make signoff, 036da4b and fifth run |
+| Port skew of clk at SS | 50 ps | 26.9 ps (fourth run); pass (fifth run) | same |
+| Slew | 0.32 ns | 0.313 ns at SS, 0.263 ns at FF, none over (fourth run); pass (fifth run) | same |
+| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 1.93% VDD, 1.99% VSS | make signoff, fifth run |
+| Power (estimate) | reported | 121.4 mW at TT on the workload | make signoff, fifth run |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 1,238 samples) | own checks, fifth run |
+| Scan shift with routed delays | pass | FF (min): pass on the 036da4b final netlist (2,078 cycles, 9,464 s); SS (max): no result this session | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
+| SLVT share, utilization | at most 28% | 8.2%, 49.9% to 53.4% | `tools/cell_report.tcl`, fifth run |
 
 What is closed: the specification, reference model, RTL with freeze
 declared, the testbench, constraints by mode, every crossing listed, the RTL
@@ -67,12 +70,14 @@ comparison, DRC, LVS and routing, clock-pin slew, slew and capacitance at
 every corner, IR drop (estimate), every mutant survivor, the flow to GDS by
 `make signoff` with a scripted ECO stage (`make eco`) and a threshold swap
 stage (`make vt`), the test targets on the final netlist (`make
-test-netlist`, [doc/test.rst](doc/test.rst)), the hand-off views (`make
-views`, each read back by its consumer) and the integration notes
-([doc/integration.rst](doc/integration.rst)). CI (`make ci`) passed on a
-clean clone of 036da4b. What is open: setup at SS on one gate enable and
-hold at FF on three scan paths (the ECO stage), the own clock report's
-insertion delay at SS, and release 1.0, which waits for closure.
+test-netlist`, `make test-netlist-sdf`, [doc/test.rst](doc/test.rst)), the
+hand-off views (`make views`, each read back by its consumer, last built on
+the fourth run's database) and the integration notes
+([doc/integration.rst](doc/integration.rst)). CI (`make ci`) runs on every
+landing. What is open:
+setup at SS on one gate enable and hold at FF on three scan paths (the ECO
+stage), the own clock report's insertion delay at SS, the SDF scan run at
+SS, and release 1.0, which waits for closure.
 
 ## Tools
 
