@@ -49,8 +49,8 @@ scan shift, SDF at FF (min)     SCAN SHIFT PASS, 16 chains of 1,034 and      com
                                 1,035 flops, 2 lockup latches, 2,078         simulation 9,464 s
                                 cycles; scan out settles 0.324 ns after
                                 the clock edge
-scan shift, SDF at SS (max)     no result yet: still in the simulator 2 h    started 19:35
-                                45 min after it started
+scan shift, SDF at SS (max)     SCAN SHIFT PASS, as above; scan out settles  compile 25 s,
+                                0.510 ns after the clock edge                simulation 10,016 s
 =============================== ============================================ ==================
 
 With exact delays nearly every event falls on a time of its own, and 89% of

@@ -61,7 +61,7 @@ Earlier runs: [runs/fourth_pass.rst](runs/fourth_pass.rst) (036da4b),
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 1.93% VDD, 1.99% VSS | make signoff, fifth run |
 | Power (estimate) | reported | 121.4 mW at TT on the workload | make signoff, fifth run |
 | Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 1,238 samples) | own checks, fifth run |
-| Scan shift with routed delays | pass | FF (min): pass on the 036da4b final netlist (2,078 cycles, 9,464 s); SS (max): no result this session | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
+| Scan shift with routed delays | pass | pass at SS (max) and FF (min) on the 036da4b final netlist (2,078 cycles; 10,016 s and 9,464 s of simulation) | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
 | SLVT share, utilization | at most 28% | 8.2%, 49.9% to 53.4% | `tools/cell_report.tcl`, fifth run |
 
 What is closed: the specification, reference model, RTL with freeze
@@ -76,8 +76,8 @@ the fourth run's database) and the integration notes
 ([doc/integration.rst](doc/integration.rst)). CI (`make ci`) runs on every
 landing. What is open:
 setup at SS on one gate enable and hold at FF on three scan paths (the ECO
-stage), the own clock report's insertion delay at SS, the SDF scan run at
-SS, and release 1.0, which waits for closure.
+stage), the own clock report's insertion delay at SS, and release 1.0,
+which waits for closure.
 
 ## Tools
 
