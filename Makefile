@@ -29,7 +29,7 @@ ORFS := taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_TOP_PARAMS='LAYER_CHECKERS $(LAYER_CHECKERS)'
 STAGE := tools/stage
 
-.PHONY: all synth floorplan place checks cts grt route eco vt final own-checks signoff
+.PHONY: all synth floorplan place checks cts grt route eco eco-hold vt final own-checks signoff
 .PHONY: early check-floorplan picture congestion ci design clean
 
 all: checks
@@ -76,12 +76,19 @@ route: grt
 # repair on the extracted parasitics, then a route along the updated guides
 eco: route
 	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk \
-	  flow/scripts/eco.tcl -- \
+	  flow/scripts/eco.tcl flow/scripts/eco_common.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# hold repair on the parasitics of the ECO's route, and a route again when
+# it changed something
+eco-hold: eco
+	$(STAGE) eco-hold $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef \
+	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl -- \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+
 # LVT to SLVT swaps on the extracted parasitics, which need no new wires
-vt: eco
-	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef flow/scripts/vt_swap.tcl -- \
+vt: eco-hold
+	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_4_eco_hold.spef flow/scripts/vt_swap.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
 
 # final report and GDS

@@ -409,7 +409,17 @@ the typical-only view), so we expect 3,000 to 8,000 hold buffers in front of
 the macros.
 
 Every input lands in a flop and every output leaves one, so the port budgets
-are met by placement. The MAC and DMA blocks are balanced to the same clock
+are met by placement. The one exception is ``m_axis_tready``: a stream
+source must decide in the same cycle whether its output flops hold, so the
+port reaches the enable of the output clock gate (``u_output_gate``) and the
+D inputs of ``m_axis_tvalid``, the skid buffer's valid flop and the packet
+counter, through one or two gates. No other clock gate's enable depends on a
+port. The skid buffer's gate loads on every beat taken while the output holds
+one (a superset of the loads needed, since the skid data is read only while
+its valid flop is set), because its copies at several clock taps left
+``m_axis_tready`` about 280 ps for 100 um of wire and missed setup at SS in
+the fifth whole run. That change is the second RTL freeze (commit 8ba49b7).
+The MAC and DMA blocks are balanced to the same clock
 insertion as ours, and the port flops must sit near the mean insertion. The
 inside figures are what the period leaves before uncertainty and setup.
 

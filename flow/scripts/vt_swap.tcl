@@ -1,4 +1,4 @@
-# Threshold swap on the routed database, after the ECO's route
+# Threshold swap on the routed database, after the ECO's hold round
 #
 # The ECO's route along new guides moves the worst setup slack by up to
 # 34 ps, and slew by up to 16%, after its repair (second whole run, e7473f9).
@@ -10,7 +10,7 @@
 # Flops, latches, clock gates and clock nets are not touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
 set_propagated_clock [all_clocks]
 # A swap takes the extracted parasitics off the nets at the cell's pins
@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 # afresh), so the SPEF is read again after every round.
 proc read_routed_spef {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold.spef
   }
 }
 read_routed_spef

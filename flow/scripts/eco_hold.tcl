@@ -1,0 +1,65 @@
+# Hold repair on the parasitics of the ECO's route, then a route again
+#
+# The ECO (eco.tcl) repairs hold ahead of its route, while the nets that its
+# setup and slew repair changed carry global-route estimates. On the fifth
+# whole run (151ae6a) the three scan paths left at -7.25 ps at FF had
+# +20.45 ps before that route: the clock arrivals at both ends moved by
+# about 2 ps, but the launching flop's QN net (u_ingress.beat_data[157])
+# had been split by the repair, so its load fell from 23.9 to 5.7 fF, its
+# slew from 130 to 36 ps and its clock-to-QN delay from 58.7 to 41.6 ps,
+# and the SI pin's hold time rose from -0.8 to +5.7 ps with the faster
+# slew (runs/sixth_pass.rst). No margin ahead of the route covers a change
+# of that size, so hold is repaired once more here, on the extracted
+# parasitics of the routed layout, where every net has its final load.
+# This repair changes only the nets of the paths it buffers, so the route
+# after it moves the others by the spread of a route along unchanged
+# guides (about 2 ps on the clock arrivals above), and a 10 ps margin, the
+# earlier stages' figure, covers it. When no endpoint lies below the margin
+# the database is written as it is, without a route.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+source $::env(FLOW_ROOT)/scripts/eco_common.tcl
+
+set hold_margin 10.0
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+eco_report "hold round, routed"
+
+set short [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_margin]]
+puts "eco hold: $short endpoints below $hold_margin ps of hold"
+
+if {$short} {
+  report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}
+  remove_fillers
+  set instances [llength [$block getInsts]]
+  global_route -start_incremental
+  # A hold repair at its cap stops with RSZ-0060; its buffers are kept and
+  # the remaining misses show in the report.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
+    utl::warn FLW 3 "eco hold: hold repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  puts "eco hold: [expr {[llength [$block getInsts]] - $instances}] cells added"
+  eco_reroute 5_4_eco_hold_drc.rpt
+}
+
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_hold.sdc
+
+read_routed_parasitics 5_4_eco_hold
+eco_report "after the hold round"
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}
