@@ -8,9 +8,11 @@
 # had been split by the repair, so its load fell from 23.9 to 5.7 fF, its
 # slew from 130 to 36 ps and its clock-to-QN delay from 58.7 to 41.6 ps,
 # and the SI pin's hold time rose from -0.8 to +5.7 ps with the faster
-# slew (runs/sixth_pass.rst). No margin ahead of the route covers a change
-# of that size, so hold is repaired once more here, on the extracted
-# parasitics of the routed layout, where every net has its final load.
+# slew (runs/sixth_pass.rst). How far a path moves depends on what the
+# setup repair does to its nets, not on the path, and a margin ahead of the
+# route wide enough for 22 ps would buffer thousands of paths that need
+# nothing. So hold is repaired once more here, on the extracted parasitics
+# of the routed layout, where every net has its final load.
 # This repair changes only the nets of the paths it buffers, so the route
 # after it moves the others by the spread of a route along unchanged
 # guides (about 2 ps on the clock arrivals above), and a 10 ps margin, the
