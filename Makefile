@@ -79,16 +79,19 @@ eco: route
 	  flow/scripts/eco.tcl flow/scripts/eco_common.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# hold repair on the parasitics of the ECO's route, and a route again when
-# it changed something
+# hold repair on the parasitics of the ECO's route and a route again, in up
+# to two rounds; a round without a miss to repair passes the database on
 eco-hold: eco
-	$(STAGE) eco-hold $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef \
+	$(STAGE) eco-hold1 $(RESULTS)/5_4_eco_hold1.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef \
 	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl -- \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	  $(ORFS) run CSUM_HOLD_ROUND=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold1
+	$(STAGE) eco-hold2 $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold1.odb $(RESULTS)/5_4_eco_hold1.spef \
+	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl -- \
+	  $(ORFS) run CSUM_HOLD_ROUND=2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold2
 
 # LVT to SLVT swaps on the extracted parasitics, which need no new wires
 vt: eco-hold
-	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_4_eco_hold.spef flow/scripts/vt_swap.tcl -- \
+	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/vt_swap.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
 
 # final report and GDS

@@ -3,9 +3,9 @@
 # The ECO (eco.tcl) repairs hold ahead of its route, while the nets that its
 # setup and slew repair changed carry global-route estimates. On the fifth
 # whole run (151ae6a) the three scan paths left at -7.25 ps at FF had
-# +20.45 ps before that route: the clock arrivals at both ends moved by
+# +20.45 ps before the ECO: the clock arrivals at both ends moved by
 # about 2 ps, but the launching flop's QN net (u_ingress.beat_data[157])
-# had been split by the repair, so its load fell from 23.9 to 5.7 fF, its
+# had been split by the ECO's repair, so its load fell from 23.9 to 5.7 fF, its
 # slew from 130 to 36 ps and its clock-to-QN delay from 58.7 to 41.6 ps,
 # and the SI pin's hold time rose from -0.8 to +5.7 ps with the faster
 # slew (runs/sixth_pass.rst). How far a path moves depends on what the
@@ -17,10 +17,28 @@
 # after it moves the others by the spread of a route along unchanged
 # guides (about 2 ps on the clock arrivals above), and a 10 ps margin, the
 # earlier stages' figure, covers it. When no endpoint lies below the margin
-# the database is written as it is, without a route.
+# the database is written as it is, without a route. A hold buffer in turn
+# takes load off its launching net, which speeds up the other paths from
+# that net, so a second round (CSUM_HOLD_ROUND=2, a session of its own,
+# since a second incremental global route in one session stopped with
+# GRT-0116 in a trial) repairs again when the first one's route leaves a
+# miss, and otherwise passes the database on.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+set round $::env(CSUM_HOLD_ROUND)
+if {$round == 1} {
+  set input 5_4_eco
+  set input_spef 5_4_eco_after
+  set limit 10.0
+} elseif {$round == 2} {
+  set input 5_4_eco_hold1
+  set input_spef 5_4_eco_hold1
+  set limit 0.0
+} else {
+  error "eco hold: no round $round"
+}
+set output 5_4_eco_hold$round
+load_design $input.odb $input.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -33,35 +51,40 @@ source $::env(FLOW_ROOT)/scripts/eco_common.tcl
 set hold_margin 10.0
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input_spef.spef
 }
-eco_report "hold round, routed"
+eco_report "hold round $round, routed"
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}
 
 set short [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max $hold_margin]]
-puts "eco hold: $short endpoints below $hold_margin ps of hold"
+  -endpoint_path_count 1 -slack_max $limit]]
+puts "eco hold: round $round, $short endpoints below $limit ps of hold"
 
-if {$short} {
-  report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}
-  remove_fillers
-  set instances [llength [$block getInsts]]
-  global_route -start_incremental
-  # A hold repair at its cap stops with RSZ-0060; its buffers are kept and
-  # the remaining misses show in the report.
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
-    utl::warn FLW 3 "eco hold: hold repair stopped: $message"
-  }
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  puts "eco hold: [expr {[llength [$block getInsts]] - $instances}] cells added"
-  eco_reroute 5_4_eco_hold_drc.rpt
+if {!$short} {
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+  file copy -force $::env(RESULTS_DIR)/$input_spef.spef $::env(RESULTS_DIR)/$output.spef
+  puts "eco hold: round $round, database passed on without a change"
+  exit
 }
 
-# Extraction drops the router's patches, so the database is written first.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_hold.sdc
+remove_fillers
+set instances [llength [$block getInsts]]
+global_route -start_incremental
+# A hold repair at its cap stops with RSZ-0060; its buffers are kept and
+# the remaining misses show in the report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
+  utl::warn FLW 3 "eco hold: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts "eco hold: round $round, [expr {[llength [$block getInsts]] - $instances}] cells added"
+eco_reroute ${output}_drc.rpt
 
-read_routed_parasitics 5_4_eco_hold
-eco_report "after the hold round"
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+read_routed_parasitics $output
+eco_report "after hold round $round"
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}

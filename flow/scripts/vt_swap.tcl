@@ -10,7 +10,7 @@
 # Flops, latches, clock gates and clock nets are not touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
+load_design 5_4_eco_hold2.odb 5_4_eco_hold2.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
 set_propagated_clock [all_clocks]
 # A swap takes the extracted parasitics off the nets at the cell's pins
@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 # afresh), so the SPEF is read again after every round.
 proc read_routed_spef {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold2.spef
   }
 }
 read_routed_spef
