@@ -1,4 +1,5 @@
-# Hold repair on the parasitics of the ECO's route, then a route again
+# Repair on the parasitics of the ECO's route, then a route again, in two
+# rounds: hold in the first, setup and hold in the second
 #
 # The ECO (eco.tcl) repairs hold ahead of its route, while the nets that its
 # setup and slew repair changed carry global-route estimates. On the fifth
@@ -23,6 +24,15 @@
 # since a second incremental global route in one session stopped with
 # GRT-0116 in a trial) repairs again when the first one's route leaves a
 # miss, and otherwise passes the database on.
+#
+# The second round repairs setup too. On the sixth whole run the ECO's setup
+# repair ended at +20 ps on global-route estimates and its route left
+# -70.6 ps (TNS -1.38 ns): u_check.u_parser.ip_offset[1] to ip[64] runs
+# through a BUFx10 at y = 140.7 um that drives 32 loads between y = 55 and
+# 120 um, 260 ps of wire to the farthest (runs/sixth_pass.rst). The
+# threshold swap cannot take that back, and the repair here sees the routed
+# wire. Its setup margin is 20 ps, half the ECO's 40 ps, because far fewer
+# nets change here than there (14,779 on the sixth run).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(CSUM_HOLD_ROUND)
@@ -34,6 +44,7 @@ if {$round == 1} {
   set input 5_4_eco_hold1
   set input_spef 5_4_eco_hold1
   set limit 0.0
+  set setup_margin 20.0
 } else {
   error "eco hold: no round $round"
 }
@@ -59,8 +70,14 @@ report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew
 set short [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $limit]]
 puts "eco hold: round $round, $short endpoints below $limit ps of hold"
+set late 0
+if {$round == 2} {
+  set late [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]]
+  puts "eco hold: round $round, $late endpoints below 0 ps of setup"
+}
 
-if {!$short} {
+if {!$short && !$late} {
   orfs_write_db $::env(RESULTS_DIR)/$output.odb
   orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
   file copy -force $::env(RESULTS_DIR)/$input_spef.spef $::env(RESULTS_DIR)/$output.spef
@@ -71,6 +88,9 @@ if {!$short} {
 remove_fillers
 set instances [llength [$block getInsts]]
 global_route -start_incremental
+if {$late} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 -verbose
+}
 # A hold repair at its cap stops with RSZ-0060; its buffers are kept and
 # the remaining misses show in the report.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8 -verbose} message]} {
