@@ -32,7 +32,11 @@
 # 120 um, 260 ps of wire to the farthest (runs/sixth_pass.rst). The
 # threshold swap cannot take that back, and the repair here sees the routed
 # wire. Its setup margin is 20 ps, half the ECO's 40 ps, because far fewer
-# nets change here than there (14,779 on the sixth run).
+# nets change here than there (14,779 on the sixth run). The same net,
+# which the ECO's setup repair had given 16 clones, left 17 pins between
+# 350 and 380 ps of slew at SS against the 320 ps limit after every route,
+# and the threshold swap cannot mend a wire either, so the second round also
+# repairs slew and capacitance, with the ECO's 20% slew margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(CSUM_HOLD_ROUND)
@@ -71,13 +75,15 @@ set short [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $limit]]
 puts "eco hold: round $round, $short endpoints below $limit ps of hold"
 set late 0
+set electrical 0
 if {$round == 2} {
   set late [llength [find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0.0]]
-  puts "eco hold: round $round, $late endpoints below 0 ps of setup"
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco hold: round $round, $late endpoints below 0 ps of setup, $electrical slew and capacitance misses"
 }
 
-if {!$short && !$late} {
+if {!$short && !$late && !$electrical} {
   orfs_write_db $::env(RESULTS_DIR)/$output.odb
   orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
   file copy -force $::env(RESULTS_DIR)/$input_spef.spef $::env(RESULTS_DIR)/$output.spef
@@ -88,6 +94,9 @@ if {!$short && !$late} {
 remove_fillers
 set instances [llength [$block getInsts]]
 global_route -start_incremental
+if {$electrical} {
+  repair_design -slew_margin 20 -verbose
+}
 if {$late} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 -verbose
 }
