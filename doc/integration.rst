@@ -157,24 +157,25 @@ scan chains pass between them (see Test access).
 The MAC and DMA blocks are balanced to the ``clk`` insertion delay of
 ``csum``. The table gives the delay from the ``clk`` pin to the clock pins of
 the block's registers, with an ideal edge at the pin and without OCV derates.
-It was measured by ``make views-only`` on the first full pass
-(``6_final.odb`` with the macro clock nets renamed, parasitics from the
-platform's rules), and again with the same result on the final database of
-the flow at 0e1af57.
+It was measured by ``make views-only`` on the sixth whole run's final
+database (``csum_func_ss_clock.txt`` and ``csum_func_ff_clock.txt``, with
+the SPEF of each corner). The first full pass gave 268.9 to 378.1 ps at SS
+(mean 309.9 ps) and 180.6 to 246.9 ps at FF (mean 204.6 ps).
 
 ====== ============ ========= ========== ========= ==========
 Corner Edge         Earliest  Mean       Latest    Skew
 ====== ============ ========= ========== ========= ==========
-SS     rise         268.9 ps  309.9 ps   378.1 ps  109.2 ps
-FF     rise         180.6 ps  204.6 ps   246.9 ps  66.3 ps
+SS     rise         245.4 ps  275.3 ps   313.2 ps  67.8 ps
+FF     rise         171.0 ps  194.7 ps   225.6 ps  54.6 ps
 ====== ============ ========= ========== ========= ==========
 
 The mean is the figure to balance to, because the port budgets below count
 from the mean arrival at the block's registers. The timing models give the
 earliest and latest arrival in their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The specification caps the insertion delay at
-350 ps with 80 ps of skew, and the first full pass is over both (see the last
-section), so the figure will change with the final tree.
+350 ps with 80 ps of skew. The sixth run is within both; the own clock
+report, which adds the derates, gives 253.2 to 322.1 ps at SS. The figure
+can still move with the next run's layout.
 
 The tree now copies each clock gate into every tap region that holds its
 registers, so the gated registers sit as deep in the tree as their ungated
@@ -208,6 +209,14 @@ APB select, enable, write, address, data        in  ``pclk`` 5 ns               
 ``scan_in``                                     in  ``clk``  300 ps, 3 ns in shift 0
 ``scan_out``                                    out ``clk``  300 ps, 3 ns in shift 0
 =============================================== === ======== ===================== ============
+
+Every input but ``m_axis_tready`` lands in a flop. ``m_axis_tready`` reaches
+the enable of the egress output clock gate and the D inputs of
+``m_axis_tvalid``, the skid buffer's valid flop and the packet counter
+through one or two gates, since the stream's ready decides in its own cycle
+whether the output flops hold (*Qomolangma-CSUM design plan*, *Timing
+budget*). Its 500 ps budget is timed to those pins, the gate's earlier clock
+included.
 
 In shift mode the stream ports, like the scan ports, get 30% of the 10 ns
 period. The minimum of 0 on every port lets an input change at the clock
@@ -464,8 +473,7 @@ that the MAC and DMA blocks balance to is not final. Its misses (hold at FF
 on two scan paths, a shift-mode port path, clock-pin slew and slew at FF)
 are listed in that record.
 
-The fourth whole run (run record *Fourth whole run*, 036da4b) is the one to
-hand off from. It passes every sign-off check but slack, where hold misses
+The fourth whole run (run record *Fourth whole run*, 036da4b) passes every sign-off check but slack, where hold misses
 by 6.9 ps at FF on three scan paths and setup by 13.1 ps at SS on the
 enable of one egress clock gate, both left by the ECO stage. Its clock-pin
 slew is 39.5 ps at TT, slew is within 0.32 ns at every corner, IR drop reads
@@ -479,8 +487,21 @@ The fifth whole run (run record *Fifth whole run*, afe3686 with the same
 flow at 151ae6a) passes every sign-off check but slack, with hold missing by
 7.3 ps at FF on the same three scan paths and setup by 10.3 ps at SS on the
 same gate enable. Its own clock report gives 290.9 to 365.7 ps at SS (skew
-74.8 ps) and 194.8 to 251.9 ps at FF. The fourth run's views stay the ones to
-start from, since the two layouts differ only in the ECO's hold buffers.
+74.8 ps) and 194.8 to 251.9 ps at FF. Its views were not built, since its
+layout differs from the fourth's only in the ECO's hold buffers.
+
+The sixth whole run (run record *Sixth whole run*, from a clean checkout of
+8ba49b7 moved on to the flow of 0447d6a) is the one to hand off from, and its
+views are built (``make views``) and read back. Setup and hold are met in
+every mode at every corner (+6.77 ps at SS, +2.88 ps at FF), IR drop reads
+2.00% on VDD and 2.04% on VSS (estimate), and the own clock report gives
+253.2 to 322.1 ps at SS (skew 69.0 ps) and 168.5 to 222.5 ps at FF, within
+the specification's 350 ps. The timing models put the mean ``clk`` arrival
+at the registers at 275.3 ps at SS and 194.7 ps at FF; the MAC and DMA
+blocks balance to these. Two misses remain open, each on one net inside the
+block: slew on 17 pins of one net (up to 0.40 ns against 0.32 ns) and
+clock-pin slew of 102.6 ps at TT on 5 pins of one leaf net of the beat
+gate's tree. Both nets lie inside the block and touch no port.
 
 Until the final run, the views of the first full pass serve only to start the
 NIC's floorplan and timing. They carry the first grid, so their M9 pins do not

@@ -24,6 +24,7 @@ f8e85ea     clock tree (stopped)    -         -            -        not run    -
 036da4b     make signoff, ECO, vt   -13.1     -0.013       -6.9     0          0     112,396    fourth_pass.rst
 afe3686     make signoff, ECO, vt   -10.3     -0.010       -7.3     0          0     112,396    fifth_pass.rst
 16cb926     touch stage (trial)     +8.7      0            +4.7     -          109   112,396    fifth_pass.rst
+0447d6a     make signoff, ECO, vt   +6.77     0            +2.88    0          0     111,884    sixth_pass.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -34,4 +35,8 @@ port path from the held-data bound (see its record). Hold is at FF. The
 f8e85ea run was stopped when CI failed on that commit, and the 036da4b and
 afe3686 rows give setup at SS in func and hold at FF. The afe3686 run ended
 its flow at 151ae6a, which has the same flow. The touch trial's figures are
-the flow's own STA on a layout with 109 routing violations.
+the flow's own STA on a layout with 109 routing violations. The 0447d6a
+run started from a clean checkout of 8ba49b7 (second RTL freeze) and moved
+on at stage boundaries to 0447d6a (see its record); its slack is sign-off's,
+and it fails on slew (17 pins of one net) and clock-pin slew (5 pins of one
+leaf net).

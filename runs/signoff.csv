@@ -3,16 +3,16 @@ csum,bench_beats_per_100_cycles,100
 csum,bench_latency_cycles,12
 csum,bench_mbist_cycles,2960
 csum,bench_packets_per_100_cycles,50
-csum,cell_area_um2,17702.8
+csum,cell_area_um2,17606
 csum,core_area_um2,47057.2
 csum,die_area_um2,48988.8
 csum,excepted_endpoints,4468
 csum,exceptions,20
-csum,hold_slack_ns,-0.007254
+csum,hold_slack_ns,0.002884
 csum,max_delays_ns,1
 csum,period_ns,1
-csum,power_mw,121.397
-csum,setup_slack_ns,-0.010335
-csum,synth_cells,112388
-csum,timed_endpoints,141400
-csum,wire_length_um,1.01839e+06
+csum,power_mw,121.764
+csum,setup_slack_ns,0.00677
+csum,synth_cells,111884
+csum,timed_endpoints,141396
+csum,wire_length_um,1.01746e+06

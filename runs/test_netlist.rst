@@ -1,6 +1,21 @@
 Scan and BIST on the final netlist
 ==================================
 
+Sixth whole run (8ba49b7 to 0447d6a)
+------------------------------------
+
+``make test-netlist`` with ``F`` and ``SCAN`` named in full ran on the
+sixth run's ``6_final.v`` on CPUs 13 and 14 beside sign-off (see *Sixth
+whole run*): SCAN SHIFT PASS (16 chains of 1,034 to 1,035 cells, 2 lockup
+latches, 2,078 cycles, 463 s of simulation), MBIST TAP PASS on the clean
+run (``mbist_cycles`` 2,980, fail bits 00000000) and MBIST TAP PASS on the
+fault run (the stuck bit reported on ``u_crcres``, ``mbist_cycles`` 2,960).
+Both SDF corners (``make test-netlist-sdf``, SS max on CPU 10, FF min on
+CPU 11) were started at 03:33 on the same netlist; their SDF split into 314
+parts, and they had not ended when this record was written, so the SDF
+results on this netlist are still to come and the fourth run's below are
+the latest.
+
 SDF runs on the fourth run's netlist (151ae6a)
 ----------------------------------------------
 
