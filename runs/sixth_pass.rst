@@ -236,9 +236,22 @@ Next
 - Run ``make signoff`` once from a clean checkout of one commit that holds
   052eec9 (the second round's slew repair), so that one commit carries the
   whole run.
-- Find why the beat gate's leaf net ``clknet_2_0__leaf_u_ingress.beat_clk_2_2``
-  spans 31 um across its BUFx8 with 24.4 fF of wire and 100 ps of slew at TT
-  on its east loads after the first route, and mend it in the tree stage.
+- Mend the beat gate's leaf net ``clknet_2_0__leaf_u_ingress.beat_clk_2_2``
+  in the tree stage. Its loads span 31 x 24 um around a BUFx8, and the final
+  DEF gives it 123.5 um of wire (M2 14.5, M3 47.9, M4 34.6, M5 26.5 um),
+  about twice the span, most of it on the resistive lower layers, which gives
+  100 ps of slew at TT on its east loads. The platform's clock layer range
+  (M4 to M7) does not reach it: the global router applies that range only
+  to clock nets without a register load, and its guides in ``5_1_grt.odb``
+  lie on M1 to M5 (13, 22, 19, 9 and 2 guides). So the leaf itself must be
+  smaller. The builder's ``-sink_clustering_max_diameter`` is not the way:
+  a trial of the tree stage on this run's placement with a 20 um bound
+  (the rest of ``clock_tree.tcl`` unchanged, stopped in the stage's repair)
+  gave 618 leaf nets against 1,698, and 36 with a pin box over 40 um of half
+  perimeter against 10 (``4_1_tree.odb`` of each). A pass after the builder
+  that splits a leaf whose box exceeds a bound is the next candidate, to be
+  judged at global route. net16442 has 177 um of wire (M2 24.9, M3
+  53.6, M4 28.4, M5 59.7, M6 6.1, M7 4.4 um).
 
 The routed layout is ``sixth_pass_route.png`` (the flow's final report
 picture, scaled down).
