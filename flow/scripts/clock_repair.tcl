@@ -158,6 +158,105 @@ if {$macro_pins != 11} {
   error "clock: $macro_pins macro clock pins hung on the tree, the design has 11"
 }
 
+# wide leaves split in two
+# A leaf whose registers lie in two groups gets its buffer between them,
+# and the route of a long, low net then breaks the clock slew limit: on the
+# sixth whole run a BUFx8 at x = 87.8 um with loads at x = 74 to 79 and 101
+# to 105 um (54 um of pin-box half perimeter, 123.5 um of wire on M2 to M5)
+# gave five clock pins 102.6 ps of slew at TT against the 60 ps limit. A
+# leaf buffer whose register clock pins span more than 40 um of half
+# perimeter (balancing pads at registers count as registers; a net with
+# another buffer, a clock gate or a macro among its loads is left alone)
+# gets a copy of itself on the same input net; the pins are cut in
+# two along the longer side of their box where the two halves have the
+# least spread (two means on one axis), and the copy takes the second half.
+# The halves are split again while they exceed the bound. The move below
+# then puts each buffer at the centre of its half.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {([string match BUF* $master] && ![string match clock_pad_leaf_* [[$iterm getInst] getName]]) \
+      || [string match ICG* $master] || [[[$iterm getInst] getMaster] isBlock]} {
+      return {}
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+proc half_perimeter {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# the cut along one axis with the least sum of squared distances to the
+# two halves' means
+proc two_means {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set values [lmap sink $sorted {expr {double([lindex $sink $axis])}}]
+  set count [llength $values]
+  set best_cost ""
+  set best_cut 1
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set cost 0.0
+    foreach part [list [lrange $values 0 [expr {$cut - 1}]] [lrange $values $cut end]] {
+      set mean [expr {[tcl::mathop::+ {*}$part] / [llength $part]}]
+      foreach value $part {
+        set cost [expr {$cost + ($value - $mean) ** 2}]
+      }
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best_cut $cut
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$best_cut - 1}]] [lrange $sorted $best_cut end]]
+}
+
+set split_bound [expr {40 * $micron}]
+set splits 0
+set queue {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [string match clock_pad_leaf_* [$driver getName]])} continue
+  lappend queue $net
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $split_bound} continue
+  set driver [net_driver $net]
+  lassign [two_means $sinks] first second
+  set name clock_split_$splits
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block $name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $second {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  puts [format "clock: %s splits %s (%.1f um) into %d and %d pins" $name [$net getName] \
+    [expr {[half_perimeter $sinks] / double($micron)}] [llength $first] [llength $second]]
+  incr splits
+  lappend queue $net $copy_net
+}
+puts "clock: $splits leaf buffers copied to split wide leaves"
+
 # leaf buffers beside their registers
 # The tree builder left some buffers of the gate copies up to 40 um from
 # the registers that they drive (on the second whole run, one BUFx8 at the
@@ -173,7 +272,8 @@ set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
-  if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [string match clock_pad_leaf_* [$driver getName]])} continue
+  if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [string match clock_pad_leaf_* [$driver getName]] \
+    || [string match clock_split_* [$driver getName]])} continue
   set sum_x 0.0
   set sum_y 0.0
   set sinks 0
