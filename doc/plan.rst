@@ -670,7 +670,13 @@ taps in a four by four pattern over that area, so no tap lands on a macro.
 The trunk and H-tree use non-default rules of double width and double
 spacing. The tree builder makes the leaf clusters below the taps, clock gates
 sit next to their registers, and the eleven macro clock pins hang on the
-register tree, with the buffer macros served by the eastern taps.
+register tree, with the buffer macros served by the eastern taps. A leaf
+whose register clock pins span more than 40 um of half perimeter is split
+in two after the builder: a copy of its buffer on the same input net takes
+one half, and each buffer stands at the centre of its half. A leaf buffer
+between two groups of registers 27 um apart gave five clock pins 102.6 ps
+of slew at TT against the 60 ps limit on the sixth whole run
+(``runs/sixth_pass.rst``).
 
 We aim at 300 ps of insertion at SS, which leaves 50 ps to the 350 ps cap,
 with skew under 80 ps. This is an estimate until clock tree synthesis. About
