@@ -76,22 +76,23 @@ route: grt
 # repair on the extracted parasitics, then a route along the updated guides
 eco: route
 	$(STAGE) eco $(RESULTS)/5_4_eco.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk \
-	  flow/scripts/eco.tcl flow/scripts/eco_common.tcl -- \
+	  flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # hold repair on the parasitics of the ECO's route and a route again, in up
 # to two rounds; a round without a miss to repair passes the database on
 eco-hold: eco
 	$(STAGE) eco-hold1 $(RESULTS)/5_4_eco_hold1.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_after.spef \
-	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl -- \
+	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(ORFS) run CSUM_HOLD_ROUND=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold1
 	$(STAGE) eco-hold2 $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold1.odb $(RESULTS)/5_4_eco_hold1.spef \
-	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl -- \
+	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(ORFS) run CSUM_HOLD_ROUND=2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold2
 
 # LVT to SLVT swaps on the extracted parasitics, which need no new wires
 vt: eco-hold
-	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/vt_swap.tcl -- \
+	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/vt_swap.tcl \
+	  flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
 
 # final report and GDS

@@ -1,15 +1,13 @@
 # Repair on the routed parasitics, then an incremental route
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/scripts/eco_common.tcl
+load_routed 5_3_fillcell.odb
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
-
-source $::env(FLOW_ROOT)/scripts/eco_common.tcl
 
 # output port buffers
 # The scan stitching joins each scan_out port to the QN net of its chain's
@@ -68,6 +66,7 @@ proc csum_port_buffers {master_name} {
 }
 
 read_routed_parasitics 5_4_eco_before
+read_flow_sdc
 eco_report "routed"
 
 # A net needs new wires when its pins or their cells change. Each net's

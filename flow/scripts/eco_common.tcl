@@ -1,4 +1,33 @@
-# Procedures shared by the ECO stages (eco.tcl, eco_hold.tcl)
+# Procedures shared by the ECO stages (eco.tcl, eco_hold.tcl, vt_swap.tcl)
+
+# The database without constraints, as the flow's load_design reads it. The
+# flow's SDC is sourced only once the routed parasitics are in (read_flow_sdc),
+# because every port delay counts from a register's clock arrival, and the
+# SDC that each stage writes keeps the register chosen at the tree stage on
+# placement estimates. On the seventh whole run that register's routed arrival
+# at FF lay about 9 ps after the mean, so the first ECO round read +6.82 ps of
+# hold where sign-off's timing of the same layout read -2.49 ps on 20 paths
+# from s_axis_tdata; the flow's SDC sourced again on the routed parasitics
+# read -2.45 ps (runs/seventh_pass.rst).
+proc load_routed {design_file} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$design_file
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
+proc read_flow_sdc {} {
+  set ::clock_tree_built 1
+  uplevel #0 source $::env(CSUM_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # The extraction rules are typical only, so one SPEF serves both corners.
 # Each corner reads it, because the flow's final report read it once and

@@ -53,21 +53,20 @@ if {$round == 1} {
   error "eco hold: no round $round"
 }
 set output 5_4_eco_hold$round
-load_design $input.odb $input.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/scripts/eco_common.tcl
+load_routed $input.odb
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
-
-source $::env(FLOW_ROOT)/scripts/eco_common.tcl
 
 set hold_margin 10.0
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$input_spef.spef
 }
+read_flow_sdc
 eco_report "hold round $round, routed"
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew}
 

@@ -10,9 +10,9 @@
 # Flops, latches, clock gates and clock nets are not touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_hold2.odb 5_4_eco_hold2.sdc
 source $::env(SCRIPTS_DIR)/util.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/scripts/eco_common.tcl
+load_routed 5_4_eco_hold2.odb
 # A swap takes the extracted parasitics off the nets at the cell's pins
 # (a round without this read ended 527 ps below the same database read
 # afresh), so the SPEF is read again after every round.
@@ -22,6 +22,7 @@ proc read_routed_spef {} {
   }
 }
 read_routed_spef
+read_flow_sdc
 set block [ord::get_db_block]
 
 # Times are in the libraries' unit, ps. A path counts as missing below

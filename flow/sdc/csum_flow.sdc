@@ -1,6 +1,9 @@
 # Flow constraints, with the test inputs left free
 
 set clk_period 1000
+# port delays from the register on the strict side of each corner's mean
+# (port_reference in ports.sdc)
+set ::csum_flow_ports 1
 source flow/sdc/clocks.sdc
 source flow/sdc/ports.sdc
 source flow/sdc/scan.sdc
@@ -14,7 +17,7 @@ source flow/sdc/scan.sdc
 set_max_fanout 64 [current_design]
 
 # scan enable
-set outside [at_mean_arrival clk]
+set outside [port_reference clk input]
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
