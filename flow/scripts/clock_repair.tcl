@@ -240,7 +240,10 @@ while {[llength $queue]} {
   set name clock_split_$splits
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a Verilog netlist cannot hold a cell
+  # and a wire of one name (the seventh run's final netlist named both
+  # clock_split_0, and Yosys and Icarus refused it).
+  set copy_net [odb::dbNet_create $block ${name}_out]
   $copy_net setSigType CLOCK
   [$copy findITerm Y] connect $copy_net
   foreach sink $second {
@@ -256,6 +259,19 @@ while {[llength $queue]} {
   lappend queue $net $copy_net
 }
 puts "clock: $splits leaf buffers copied to split wide leaves"
+
+# A Verilog netlist cannot hold a cell and a net of one name, which the
+# database allows, so the stage stops on one (on the seventh whole run's
+# 4_cts.odb this found the ten clock_split cells).
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "clock: [llength $clashes] cells share a name with a net, [lrange $clashes 0 4]"
+}
 
 # leaf buffers beside their registers
 # The tree builder left some buffers of the gate copies up to 40 um from
