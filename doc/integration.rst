@@ -503,6 +503,14 @@ block: slew on 17 pins of one net (up to 0.40 ns against 0.32 ns) and
 clock-pin slew of 102.6 ps at TT on 5 pins of one leaf net of the beat
 gate's tree. Both nets lie inside the block and touch no port.
 
+The seventh whole run (run record *Seventh whole run*, 20377b4) does not
+replace it: its final netlist named ten clock cells and their nets alike,
+which Yosys and Icarus refuse, so no view was built from it. Its input hold
+at FF also showed that the block's own flow read the ``s_axis_tdata`` input
+paths about 9 ps better than sign-off does; the flow now takes the port
+delays from the routed clock (a558ad1), so the next run's port figures are
+sign-off's.
+
 Until the final run, the views of the first full pass serve only to start the
 NIC's floorplan and timing. They carry the first grid, so their M9 pins do not
 match the straps described in Supplies and bumps. Pin positions and clock

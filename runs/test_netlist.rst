@@ -11,10 +11,32 @@ latches, 2,078 cycles, 463 s of simulation), MBIST TAP PASS on the clean
 run (``mbist_cycles`` 2,980, fail bits 00000000) and MBIST TAP PASS on the
 fault run (the stuck bit reported on ``u_crcres``, ``mbist_cycles`` 2,960).
 Both SDF corners (``make test-netlist-sdf``, SS max on CPU 10, FF min on
-CPU 11) were started at 03:33 on the same netlist; their SDF split into 314
-parts, and they had not ended when this record was written, so the SDF
-results on this netlist are still to come and the fourth run's below are
-the latest.
+CPU 11) were started at 03:33 on the same netlist and stopped with that
+session. They ran again from 05:30 of the next session, each on a CPU of its
+own (SS max on CPU 14, FF min on CPU 13), with ``F`` and ``SCAN`` named in
+full and the work folder outside the run's build:
+
+.. code-block:: text
+
+   make test-netlist-sdf F=.../6_final SCAN=.../csum_scan.txt SDF_CORNERS=SS:max CPUS=14 TEST=...
+   scan shift: 145349 conditional delays left out of the SDF beside an unconditional one for the same arc
+   scan shift: 98912 conditional delays on 24728 cells without an unconditional one, each arc annotated with the span of its conditions
+   scan shift: 634281 timing checks left out of the SDF
+   scan shift: 125473 cells in 314 wrappers and 2206 in the top for the annotator, 69391 nets between them
+
+=============================== ============================================ ==================
+Run                             Result                                       Time
+=============================== ============================================ ==================
+scan shift, SDF at SS (max)     SCAN SHIFT PASS, 16 chains of 1,034 to       compile 34 s,
+                                1,035 cells, 2 lockup latches, 2,078         simulation 10,619 s
+                                cycles; scan out settles 0.446 ns after
+                                the clock edge
+scan shift, SDF at FF (min)     SCAN SHIFT PASS, as above; scan out settles  compile 28 s,
+                                0.283 ns after the clock edge                simulation 9,756 s
+=============================== ============================================ ==================
+
+These are the latest SDF results; the seventh whole run's netlist was not
+simulated with delays (see *Seventh whole run*).
 
 SDF runs on the fourth run's netlist (151ae6a)
 ----------------------------------------------

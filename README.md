@@ -27,14 +27,30 @@ clean checkout of 8ba49b7 and moved on at stage boundaries to the flow of
 0447d6a ([runs/sixth_pass.rst](runs/sixth_pass.rst), recorded in
 `runs/signoff.csv`), unless a row names another run. Its verdict is SIGNOFF
 FAIL: 25 checks pass, and setup and hold are met in every mode at every
-corner (+6.77 ps at SS, +2.88 ps at FF). `slack` failed only on its stale
-pending row, which is now removed. Two misses of one net each remain,
+corner (+6.77 ps at SS, +2.88 ps at FF). Two misses of one net each remain,
 both listed in `signoff/pending`: slew up to 0.40 ns on 17 pins of one net
 that the ECO's route left (`electrical`), and clock-pin slew of 102.6 ps at
-TT on 5 pins of one leaf net of the beat gate's tree (`clocks`). The ECO's
-second round repairs slew from 052eec9, which no whole run has used yet;
-the leaf net has no fix yet. The project's own checks all pass, the clock
-report included (253.2 to 322.1 ps at SS).
+TT on 5 pins of one leaf net of the beat gate's tree (`clocks`). The
+project's own checks all pass, the clock report included (253.2 to 322.1 ps
+at SS). The sixth run's layout is the best one and the one that the views,
+the netlist tests and the integration notes describe.
+
+The seventh whole `make signoff` ran from a clean checkout of 20377b4, one
+commit from start to end ([runs/seventh_pass.rst](runs/seventh_pass.rst)),
+with the ECO's slew repair and a split of wide clock leaves. It does not
+replace the sixth: the split named ten cells and their nets alike, which
+the database holds but a Verilog netlist cannot, so Yosys and Icarus refused
+the final netlist (sign-off's rtl, structure, crossings, equiv, power and ir
+ended in ERROR) and OpenSTA timed the split leaves without their wires, in
+the ECO stages too. The nets are now named apart (f9d6e87). The run also
+showed two causes that the next run needs: the second ECO round's full
+reroute took the flow's setup from -53.4 to -89.3 ps on the parser's
+`ip_offset` net (the sixth run's slew net, 34 loads up to 85 um apart), and
+hold at FF on 20 input paths from `s_axis_tdata` read -2.49 ps in
+sign-off's kind of timing where the flow read +6.82 ps, because the port
+delays' reference register was chosen at the tree stage on placement
+estimates; a558ad1 makes the ECO stages take it from the routed layout.
+Neither fix has run in a whole run.
 Earlier runs: [runs/fifth_pass.rst](runs/fifth_pass.rst) (afe3686),
 [runs/fourth_pass.rst](runs/fourth_pass.rst) (036da4b),
 [runs/third_pass.rst](runs/third_pass.rst) (fb2ab7f),
@@ -62,7 +78,7 @@ Earlier runs: [runs/fifth_pass.rst](runs/fifth_pass.rst) (afe3686),
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.00% VDD, 2.04% VSS | same |
 | Power (estimate) | reported | 121.8 mW at TT on the workload | same |
 | Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 1,238 samples) | own checks, sixth run |
-| Scan shift with routed delays | pass | pass at SS (max) and FF (min) on the 036da4b final netlist (2,078 cycles; 10,016 s and 9,464 s of simulation); not yet on the sixth run's | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
+| Scan shift with routed delays | pass | pass at SS (max) and FF (min) on the sixth run's final netlist (2,078 cycles; scan out settles 0.446 and 0.283 ns after the edge; 10,619 s and 9,756 s of simulation) | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
 | SLVT share, utilization | at most 28% | 8.0%, 49.8% to 53.2% | `tools/cell_report.tcl`, sixth run |
 
 What is closed: the specification, reference model, RTL with its second
@@ -76,10 +92,14 @@ test targets on the final netlist (`make test-netlist`, `make
 test-netlist-sdf`, [doc/test.rst](doc/test.rst)), the hand-off views (`make
 views`, each read back by its consumer, built on the sixth run's database)
 and the integration notes ([doc/integration.rst](doc/integration.rst)). CI
-(`make ci`) runs on every landing. What is open: slew on one net (fix in the
-flow at 052eec9, not yet run), clock-pin slew on one leaf net of the beat
-gate's tree, and release 1.0, which waits for closure and a whole run from a
-clean checkout of one commit.
+(`make ci`) runs on every landing. What is open: slew on one net (the
+ECO's second round repairs slew from 052eec9, and the seventh run showed
+that its full reroute moves that net back), clock-pin slew on one leaf net
+of the beat gate's tree (leaf split from 20377b4 with its net names mended
+at f9d6e87, not yet shown by a whole run), the port-hold reference fix
+(a558ad1) and a buffer tree for the parser's `ip_offset` nets, both for the
+next whole run, and release 1.0, which waits for closure and a whole run
+from a clean checkout of one commit.
 
 ## Tools
 
