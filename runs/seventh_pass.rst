@@ -148,12 +148,66 @@ split leaf.)
 Sign-off verdict
 ----------------
 
-SIGNOFF_LINES
+Sign-off ran from 09:31 to 10:26 (3,268 s for its longest check).
+
+.. code-block:: text
+
+   ERROR rtl, structure, crossings, equiv, power, ir   0 of 1 items passed
+     error run: yosys exited with 1: .../signoff/layout/final.v:434474: ERROR: Cannot add cell `\clock_split_0' because a signal with the same name was already created ...
+   ERROR gatesim      12 of 13 items passed, 413 s
+   FAIL  parasitics   0 of 3 items passed, 1402 s
+     fail SS: 10 of 128620 loaded nets have no or partial parasitics (unrouted or open?): clock_split_0, clock_split_1, clock_split_2, clock_split_3, clock_split_4 and 5 more
+   OPEN  electrical   13 of 25 items passed, 1404 s
+     fail slew/func/SS: 32 pins over; worst clone24235/A 0.4735 ns (at most 0.32), clone29296/A 0.4734 ns (at most 0.32) [open: ...]
+     fail slew/func/TT: 21 pins over; worst clone24235/A 0.4833 ns (at most 0.32), ...
+     fail slew/func/FF: 25 pins over; worst clone24235/A 0.5076 ns (at most 0.32), ...
+   FAIL  slack        77 of 84 items passed, 1407 s
+     fail setup/func/SS: -0.040763 ns (at least 0), u_check.u_parser.ip_offset[1]$_DFFE_PP_/QN to u_check.u_parser.ip[64]$_DFFE_PP_/D; 34 of 34634 endpoints miss, by 0.5407 ns in all
+     fail hold/func/FF: -0.003061 ns (at least 0), s_axis_tdata[337] to u_ingress.beat_data[337]$_DFF_P_/D; 14 of 34616 endpoints miss, by 0.01295 ns in all
+     (the same in shift, capture and mbist; setup in shift is met)
+   PASS  clocks       44 of 44 items passed, 2780 s
+   PASS  routing      5 of 5 items passed, 3268 s
+   figures: ... cell_area_um2=17648 wire_length_um=1.0187e+06 setup_slack_ns=-0.040763 hold_slack_ns=-0.003061 ...
+   SIGNOFF FAIL csum (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other passing checks include drc, lvs, grid, macros, placement,
+corners, sdc, size, bench, coverage, mutants and goals. ``clocks`` passes,
+but sign-off too timed the ten split leaves without their wires (the
+parasitics check above), so the pass does not show that the split mends
+the clock-pin slew. Setup misses on the ``ip_offset`` net, and hold on
+input paths from ``s_axis_tdata``, as the flow-side analysis above
+expected; slew misses on the same ``ip_offset`` net (``clone29296`` is its
+far load), which the electrical row covers. ``--record`` replaced the
+sixth run's figures in ``runs/signoff.csv`` with these (no power figure,
+since the power check ended in ERROR).
 
 Own checks
 ----------
 
-OWN_LINES
+The own checks ran by the commands of ``make own-checks`` on CPUs 10 to 12
+beside sign-off:
+
+.. code-block:: text
+
+   scan: 16558 scan flops, chains of 1034 1035 1035 1035 1035 1035 1035 1035 1035 1035 1034 1035 1035 1035 1035 1035
+   SCAN SHIFT FAIL: iverilog failed, see build/dft/scan_shift/compile.log
+   XCHECK FAIL: iverilog failed, see build/dft/xcheck/compile.log
+   func     slow       266.8      390.9    124.1  fail
+   func     fast       179.9      281.7    101.8  fail
+   CLOCK REPORT FAIL
+   cell: final utilization               53.3%  none
+   cell: SLVT share                       8.2%  at most 28%
+   cell: scan chains              1034 to 1035 flops  within 5%
+   CELL REPORT PASS
+
+Icarus stopped on the duplicate names (``'clock_split_0' has already been
+declared in this scope``). The clock report reads the final SPEF, which the
+split leaves' nets do not match, so its figures for those registers have
+no wires. ``make test-netlist`` on this netlist (CPUs 13 and 14) failed
+too: the scan shift found no chain description, since the own checks were
+writing that file again at the same moment, and both BIST runs stopped in
+Icarus on the same names; it was then stopped. The views were not built.
+
 
 Next
 ----
@@ -165,7 +219,8 @@ Next
   only the changed nets (the ECO recipe of destroying only the changed
   nets' wires), so that a round ends near where its repair left it;
   find why the router stopped on a broken net when old wires were kept.
-- Run ``make signoff`` from a clean checkout that carries a558ad1.
+- Run ``make signoff`` from a clean checkout that carries a558ad1 (port
+  delays from the routed clock) and f9d6e87 (split nets named apart).
 
 The sixth run's layout stays the best one and the one that the views and
 integration notes describe.

@@ -24,8 +24,9 @@ fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um (core), see
 
 The figures below come from the sixth whole `make signoff`, started from a
 clean checkout of 8ba49b7 and moved on at stage boundaries to the flow of
-0447d6a ([runs/sixth_pass.rst](runs/sixth_pass.rst), recorded in
-`runs/signoff.csv`), unless a row names another run. Its verdict is SIGNOFF
+0447d6a ([runs/sixth_pass.rst](runs/sixth_pass.rst); `runs/signoff.csv`
+now holds the seventh run's recorded figures), unless a row names another
+run. Its verdict is SIGNOFF
 FAIL: 25 checks pass, and setup and hold are met in every mode at every
 corner (+6.77 ps at SS, +2.88 ps at FF). Two misses of one net each remain,
 both listed in `signoff/pending`: slew up to 0.40 ns on 17 pins of one net
@@ -36,21 +37,25 @@ at SS). The sixth run's layout is the best one and the one that the views,
 the netlist tests and the integration notes describe.
 
 The seventh whole `make signoff` ran from a clean checkout of 20377b4, one
-commit from start to end ([runs/seventh_pass.rst](runs/seventh_pass.rst)),
+commit from start to end ([runs/seventh_pass.rst](runs/seventh_pass.rst),
+recorded in `runs/signoff.csv`; SIGNOFF FAIL, 18 checks pass),
 with the ECO's slew repair and a split of wide clock leaves. It does not
 replace the sixth: the split named ten cells and their nets alike, which
 the database holds but a Verilog netlist cannot, so Yosys and Icarus refused
 the final netlist (sign-off's rtl, structure, crossings, equiv, power and ir
 ended in ERROR) and OpenSTA timed the split leaves without their wires, in
-the ECO stages too. The nets are now named apart (f9d6e87). The run also
-showed two causes that the next run needs: the second ECO round's full
-reroute took the flow's setup from -53.4 to -89.3 ps on the parser's
-`ip_offset` net (the sixth run's slew net, 34 loads up to 85 um apart), and
-hold at FF on 20 input paths from `s_axis_tdata` read -2.49 ps in
-sign-off's kind of timing where the flow read +6.82 ps, because the port
-delays' reference register was chosen at the tree stage on placement
-estimates; a558ad1 makes the ECO stages take it from the routed layout.
-Neither fix has run in a whole run.
+the ECO stages too. The nets are now named apart (f9d6e87). Sign-off read
+setup -40.76 ps at SS (34 endpoints) and hold -3.06 ps at FF (14 endpoints)
+and slew up to 0.47 ns on 32 pins at SS. The run showed two causes that the
+next run needs: the second ECO round's full reroute took the flow's setup
+from -53.4 to -89.3 ps on the parser's `ip_offset` net (the sixth run's
+slew net, 34 loads up to 85 um apart), and the hold misses lie on input
+paths from `s_axis_tdata`, which the flow read 9 ps better than sign-off
+because the port delays' reference register was chosen at the tree stage on
+placement estimates; a558ad1 makes the ECO stages take it from the routed
+layout. Neither the name fix nor a558ad1 has run in a whole run, and the
+`ip_offset` net has no fix yet; `signoff/pending` lists the seventh run's
+slack misses beside the sixth run's two rows.
 Earlier runs: [runs/fifth_pass.rst](runs/fifth_pass.rst) (afe3686),
 [runs/fourth_pass.rst](runs/fourth_pass.rst) (036da4b),
 [runs/third_pass.rst](runs/third_pass.rst) (fb2ab7f),
