@@ -209,6 +209,22 @@ writing that file again at the same moment, and both BIST runs stopped in
 Icarus on the same names; it was then stopped. The views were not built.
 
 
+Trial after the run: a round that keeps the untouched wires
+------------------------------------------------------------
+
+The second round was run again on this run's first-round database with
+a558ad1's scripts and a route that removes no wire itself (a clone of main
+with a trial ``eco_reroute``, eight threads): the round found 21 endpoints
+below 0 ps of hold (the port paths that the old SDC hid) and 28 below 0 ps
+of setup, added 340 cells (316 hold buffers, 14 slew buffers, 10 clones)
+and reached +20.8 ps of setup on estimates. The incremental global route
+had already dropped the wires of the nets it rerouted, so no other wire was
+removed, and the detailed route stopped during pin access with
+``[ERROR DRT-1231] Pin u_check.u_parser.data\[59\]$_DFF_P_/SE does not have
+access point``, as the closing guidance reports for such ECO routes. A
+retry that removes the wires of the nets of the cell named in the error and
+routes again was started at 11:20.
+
 Next
 ----
 
