@@ -222,8 +222,16 @@ had already dropped the wires of the nets it rerouted, so no other wire was
 removed, and the detailed route stopped during pin access with
 ``[ERROR DRT-1231] Pin u_check.u_parser.data\[59\]$_DFF_P_/SE does not have
 access point``, as the closing guidance reports for such ECO routes. A
-retry that removes the wires of the nets of the cell named in the error and
-routes again was started at 11:20.
+retry that removes the wires of the nets of the cell named in the error (5
+nets) and routes again got past pin access, but the route ended with 1,865
+violations, which its later iterations did not reduce, and the flow read
+setup -94.96 ps, hold +2.38 ps, TNS -3.03 ns and 38 slew misses after it,
+against -89.34 ps and 38 misses after the full reroute of the run itself.
+So keeping the untouched wires neither routes clean nor keeps setup here:
+the round's repair reaches +20.8 ps on global-route estimates and the
+detailed route of the ``ip_offset`` net takes it back either way. That
+net's route, not the reroute of the other nets, is what moves; the trial
+``eco_reroute`` is not committed.
 
 Next
 ----
@@ -231,10 +239,9 @@ Next
 - Give the parser's ``ip_offset`` nets a buffer tree before the ECO
   (their loads lie up to 85 um apart and each ECO round clones on them),
   for example a fanout bound well under the flow's 64 for those drivers.
-- Keep the wires of the nets that an ECO round does not touch, and route
-  only the changed nets (the ECO recipe of destroying only the changed
-  nets' wires), so that a round ends near where its repair left it;
-  find why the router stopped on a broken net when old wires were kept.
+- Judge the ECO's setup repair on that net with its routed wire, not its
+  global-route estimate: a round that kept the untouched wires (trial
+  above) ended as far from its estimate as the full reroute did.
 - Run ``make signoff`` from a clean checkout that carries a558ad1 (port
   delays from the routed clock) and f9d6e87 (split nets named apart).
 
