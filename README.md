@@ -47,9 +47,11 @@ ended in ERROR) and OpenSTA timed the split leaves without their wires, in
 the ECO stages too. The nets are now named apart (f9d6e87). Sign-off read
 setup -40.76 ps at SS (34 endpoints) and hold -3.06 ps at FF (14 endpoints)
 and slew up to 0.47 ns on 32 pins at SS. The run showed two causes that the
-next run needs: the second ECO round's full reroute took the flow's setup
-from -53.4 to -89.3 ps on the parser's `ip_offset` net (the sixth run's
-slew net, 34 loads up to 85 um apart), and the hold misses lie on input
+next run needs: the second ECO round repaired to +20.8 ps on global-route
+estimates and its route took the flow's setup to -89.3 ps on the parser's
+`ip_offset` net (the sixth run's slew net, 34 loads up to 85 um apart; a
+trial that kept the untouched wires ended at -95.0 ps, so the net's own
+route is the cause), and the hold misses lie on input
 paths from `s_axis_tdata`, which the flow read 9 ps better than sign-off
 because the port delays' reference register was chosen at the tree stage on
 placement estimates; a558ad1 makes the ECO stages take it from the routed
