@@ -58,6 +58,12 @@ placement estimates; a558ad1 makes the ECO stages take it from the routed
 layout. Neither the name fix nor a558ad1 has run in a whole run, and the
 `ip_offset` net has no fix yet; `signoff/pending` lists the seventh run's
 slack misses beside the sixth run's two rows.
+The eighth whole `make signoff` (clean checkout of dc78b62, with a558ad1,
+f9d6e87 and a 40 ps setup margin in the repairs before the detailed route)
+is in progress ([runs/eighth_pass.rst](runs/eighth_pass.rst)): its detailed
+route read setup +5.06 ps in the flow (seventh: -48.44 ps), and after the
+ECO's first round the flow reads setup +22.64 ps and hold +10.96 ps with 3
+slew misses; no sign-off figure of it yet.
 Earlier runs: [runs/fifth_pass.rst](runs/fifth_pass.rst) (afe3686),
 [runs/fourth_pass.rst](runs/fourth_pass.rst) (036da4b),
 [runs/third_pass.rst](runs/third_pass.rst) (fb2ab7f),
