@@ -66,8 +66,12 @@ ECO, on the extracted route     setup +5.06 ps, hold -1.60 ps, TNS 0, 80 slew mi
 ECO round 1 (hold)              6 endpoints below 10 ps, 8 buffers; after the route: setup
                                 +22.64 ps, hold +10.96 ps, TNS 0, 3 slew misses; 50 min
 ECO round 2 (setup, slew)       no endpoint below 0 ps of setup or hold, 3 slew misses;
-                                repair_design (20% slew margin) 7 buffers on 35 nets; route
-                                in progress at 16:00
+                                repair_design (20% slew margin) 7 buffers on 35 nets; after
+                                the route (0 violations): setup +23.07 ps, hold +10.97 ps,
+                                TNS 0, no slew or capacitance miss; 47 min
+threshold swap                  no path below 5 ps: no swap; setup +23.17 ps, hold
+                                +10.97 ps
+final                           GDS and final netlist, SPEF; 7 min
 =============================== =============================================================
 
 The slack and slew figures of the ECO rows are the flow's own (both corners
@@ -79,6 +83,95 @@ hold -7.79 ps at FF (the same scan path as the flow) after the ECO, and
 setup +22.06 ps at SS after the first round, with no slew violator at SS.
 The port paths from ``s_axis_tdata`` no longer lead the hold list at FF
 (a558ad1).
+
+Sign-off verdict
+----------------
+
+Before sign-off started, the three rows of the clone's ``signoff/pending``
+(``electrical``, ``clocks`` and ``slack``, from the sixth and seventh runs)
+were taken out on flow evidence from the second round's database: setup
++23.04 ps at SS and hold +10.97 ps at FF in func and shift by sign-off-style
+timing, no slew miss in the flow's count, and a worst register clock-pin
+slew of 36.3 ps at TT (the split leaves now with their wires). No stage
+reads that file. Sign-off ran from 16:48 to 17:57 (3,997 s for its longest
+check, routing).
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 1865 s
+   PASS  electrical   25 of 25 items passed, 1857 s
+   PASS  parasitics   3 of 3 items passed, 1856 s
+   PASS  clocks       44 of 44 items passed, 3350 s
+     slew/func/TT: 33.821 ps (at most 60), u_egress.m_axis_tdata[57]$_DFF_P_/CLK; 0 of 16648 pins over
+     port_skew/func/SS/clk: 0.038788 ns (at most 0.05); 0 of 1225 port registers over
+   PASS  ir           2 of 2 items passed, 1769 s
+     drop/VDD: 2.0081 % (at most 2.4), 14.1 mV at clock_macro_u_lanes1_u_ram
+     drop/VSS: 2.0697 % (at most 2.4), 14.5 mV at clkbuf_0_clock_tap_2_1_out
+   PASS  power        5 of 5 items passed, 808 s
+     total: 122.1 mW on the run test=workload, mode func, corner TT
+   figures: ... synth_cells=1.1188e+05 cell_area_um2=17656 wire_length_um=1.0185e+06 power_mw=122.08 period_ns=1 setup_slack_ns=0.02304 hold_slack_ns=0.010973 ...
+   SIGNOFF PASS csum: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed too: lock, design, size, structure, bench,
+coverage, placement, equiv, gatesim, crossings, lvs, rtl, drc, mutants
+(the same six survivors as before), grid, macros, corners, exceptions,
+constrained, sdc, routing and goals. ``--record`` wrote these figures to
+``runs/signoff.csv``. The IR drop and power figures rest on the
+typical-only SRAM views and are estimates.
+
+Own checks, netlist tests and views
+-----------------------------------
+
+The clock report and the cell report were also run by hand on the final
+database beside the own-check target (CPUs 10 to 13), and ``make
+test-netlist`` and ``make views-only`` ran on the final netlist with a scan
+description written from the same database, during sign-off:
+
+.. code-block:: text
+
+   mode     corner   earliest     latest     skew
+   func     slow       257.2      367.7    110.5  fail
+   func     fast       174.9      261.8     86.8  fail
+   (the same in shift, capture and mbist)
+   CLOCK REPORT FAIL
+   cell: starting utilization            49.8%  50% +- 1 point
+   cell: final utilization               53.3%  none
+   cell: SLVT share                       8.4%  at most 28%
+   cell: scan chains              1034 to 1035 flops  within 5%
+   CELL REPORT PASS
+   scan shift: 16 chains of 1034 to 1035 cells and 2 lockup latches, 2078 cycles
+   SCAN SHIFT PASS
+   MBIST TAP PASS: pass, 2980 cycles
+   MBIST TAP PASS: fail reported on u_crcres, 2960 cycles
+   views: func ss setup worst slack 23.17 ps
+   views: func ff hold worst slack 10.97 ps
+   views: every view in /var/cache/runM-views read back
+
+The SDF scan runs (``make test-netlist-sdf``, about three hours a corner)
+were not run on this netlist.
+
+Clock insertion and skew
+------------------------
+
+The own clock report misses the specification's 350 ps of insertion and
+80 ps of skew at SS (and 80 ps of skew at FF), where the sixth run, built on
+the same placement and the same tree, read 253.2 to 322.1 ps and 69.0 ps.
+The report gives the same figures on the detailed route before any ECO
+change (256.4 to 367.4 ps), after the ECO (256.8 to 368.4 ps) and after the
+second round (257.2 to 367.7 ps), so the ECO rounds did not cause it. The
+latest registers (``u_check.u_parser.data[561]`` and others behind
+``clock_tap_2_1``) are clocked through ``clkbuf_3_7_0_clock_tap_2_1_out``
+(BUFx12f at x = 101.2, y = 125.6 um), whose net has two loads 4 and 14 um
+away, yet 24.8 fF of wire on this run's final SPEF against 5.0 fF on the
+sixth run's. The global route's guide of that net runs west and south on M4
+and M5 from (88, 123) to (70, 109) um before it comes back, and the
+detailed route followed it; the BUFx8 after it takes 79.6 ps at SS. The
+signal and clock repairs before the global route differ between the two
+runs (this run's 40 ps margin), so the congestion that the global router
+met on M4 and M5 there differs too. No check of the flow catches a clock
+net routed far beyond its pin box. That check, and a reroute of such a net
+before the detailed route, is the next fix, to be judged at global route by
+the clock report on the global route's estimates.
 
 Trial beside the run: a one-hot word pick for the inner L3 step
 ---------------------------------------------------------------

@@ -26,7 +26,7 @@ afe3686     make signoff, ECO, vt   -10.3     -0.010       -7.3     0          0
 16cb926     touch stage (trial)     +8.7      0            +4.7     -          109   112,396    fifth_pass.rst
 0447d6a     make signoff, ECO, vt   +6.77     0            +2.88    0          0     111,884    sixth_pass.rst
 20377b4     make signoff, ECO, vt   -40.76    -0.54        -3.06    0          0     111,892    seventh_pass.rst
-dc78b62     ECO round 1 (in prog.)  +22.64    0            +10.96   0          0     111,892    eighth_pass.rst
+dc78b62     make signoff, ECO, vt   +23.04    0            +10.97   0          0     111,892    eighth_pass.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -44,5 +44,5 @@ and it fails on slew (17 pins of one net) and clock-pin slew (5 pins of one
 leaf net). The 20377b4 run's slack is sign-off's, but its final netlist
 named ten cells and their nets alike, so Yosys and Icarus refused it and
 the split leaves were timed without their wires (see its record). The
-dc78b62 row is the eighth run in progress: the flow's own figures after
-the first ECO round (see its record).
+dc78b62 run is the first SIGNOFF PASS; its own clock report fails on
+insertion and skew (see its record).

@@ -3,15 +3,16 @@ csum,bench_beats_per_100_cycles,100
 csum,bench_latency_cycles,12
 csum,bench_mbist_cycles,2960
 csum,bench_packets_per_100_cycles,50
-csum,cell_area_um2,17647.7
+csum,cell_area_um2,17655.8
 csum,core_area_um2,47057.2
 csum,die_area_um2,48988.8
 csum,excepted_endpoints,4468
 csum,exceptions,20
-csum,hold_slack_ns,-0.003061
+csum,hold_slack_ns,0.010973
 csum,max_delays_ns,1
 csum,period_ns,1
-csum,setup_slack_ns,-0.040763
+csum,power_mw,122.078
+csum,setup_slack_ns,0.02304
 csum,synth_cells,111884
 csum,timed_endpoints,141396
-csum,wire_length_um,1.01865e+06
+csum,wire_length_um,1.01846e+06
