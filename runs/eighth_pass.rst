@@ -166,9 +166,9 @@ away, yet 24.8 fF of wire on this run's final SPEF against 5.0 fF on the
 sixth run's. The global route's guide of that net runs west and south on M4
 and M5 from (88, 123) to (70, 109) um before it comes back, and the
 detailed route followed it; the BUFx8 after it takes 79.6 ps at SS. The
-signal and clock repairs before the global route differ between the two
-runs (this run's 40 ps margin), so the congestion that the global router
-met on M4 and M5 there differs too. No check of the flow catches a clock
+two runs differ before the global route only in what the repairs after the
+tree changed (this run's 40 ps margin), and which of those changes led the
+global router round this net was not traced. No check of the flow catches a clock
 net routed far beyond its pin box. That check, and a reroute of such a net
 before the detailed route, is the next fix, to be judged at global route by
 the clock report on the global route's estimates.
