@@ -155,7 +155,7 @@ Clock insertion and skew
 
 The own clock report misses the specification's 350 ps of insertion and
 80 ps of skew at SS (and 80 ps of skew at FF), where the sixth run, built on
-the same placement and the same tree, read 253.2 to 322.1 ps and 69.0 ps.
+the same placement and the same tree builder's output, read 253.2 to 322.1 ps and 69.0 ps.
 The report gives the same figures on the detailed route before any ECO
 change (256.4 to 367.4 ps), after the ECO (256.8 to 368.4 ps) and after the
 second round (257.2 to 367.7 ps), so the ECO rounds did not cause it. The
@@ -166,7 +166,8 @@ away, yet 24.8 fF of wire on this run's final SPEF against 5.0 fF on the
 sixth run's. The global route's guide of that net runs west and south on M4
 and M5 from (88, 123) to (70, 109) um before it comes back, and the
 detailed route followed it; the BUFx8 after it takes 79.6 ps at SS. The
-two runs differ before the global route only in what the repairs after the
+two runs differ before the global route in the split of ten wide leaves
+(20377b4, none of them on this branch) and in what the repairs after the
 tree changed (this run's 40 ps margin), and which of those changes led the
 global router round this net was not traced. No check of the flow catches a clock
 net routed far beyond its pin box. That check, and a reroute of such a net
