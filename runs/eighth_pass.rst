@@ -167,7 +167,7 @@ sixth run's. The global route's guide of that net runs west and south on M4
 and M5 from (88, 123) to (70, 109) um before it comes back, and the
 detailed route followed it; the BUFx8 after it takes 79.6 ps at SS. The
 two runs differ before the global route in the split of ten wide leaves
-(20377b4, none of them on this branch) and in what the repairs after the
+(20377b4; the detoured net is not one of them) and in what the repairs after the
 tree changed (this run's 40 ps margin), and which of those changes led the
 global router round this net was not traced. No check of the flow catches a clock
 net routed far beyond its pin box. That check, and a reroute of such a net
