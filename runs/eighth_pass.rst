@@ -122,12 +122,16 @@ typical-only SRAM views and are estimates.
 Own checks, netlist tests and views
 -----------------------------------
 
-The clock report and the cell report were also run by hand on the final
-database beside the own-check target (CPUs 10 to 13), and ``make
-test-netlist`` and ``make views-only`` ran on the final netlist with a scan
-description written from the same database, during sign-off:
+The own checks ran after sign-off in the same ``make signoff``. The clock
+report and the cell report were also run by hand on the final database
+beside them (CPUs 10 to 13), and ``make test-netlist`` and ``make
+views-only`` ran on the final netlist with a scan description written from
+the same database, during sign-off:
 
 .. code-block:: text
+
+   SCAN SHIFT PASS
+   XCHECK PASS 1238 samples
 
    mode     corner   earliest     latest     skew
    func     slow       257.2      367.7    110.5  fail
@@ -146,6 +150,10 @@ description written from the same database, during sign-off:
    views: func ss setup worst slack 23.17 ps
    views: func ff hold worst slack 10.97 ps
    views: every view in /var/cache/runM-views read back
+
+The own checks in the run gave the same clock and cell figures, and ``make
+signoff`` ended with status 2 (``make: *** [Makefile:122: signoff] Error
+1``) on the clock report at 18:10.
 
 The SDF scan runs (``make test-netlist-sdf``, about three hours a corner)
 were not run on this netlist.

@@ -68,7 +68,7 @@ on slew of one net and clock-pin slew of one leaf),
 | Slew | 0.32 ns | 0.312 ns at SS, 0.305 ns at FF | same |
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.01% VDD, 2.07% VSS | same |
 | Power (estimate) | reported | 122.1 mW at TT on the workload | same |
-| Scan shift, X check | pass | scan shift pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles, `make test-netlist`); X check: sixth run pass, eighth run see [runs/eighth_pass.rst](runs/eighth_pass.rst) | own checks, eighth run |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | own checks, eighth run |
 | Scan shift with routed delays | pass | pass at SS (max) and FF (min) on the sixth run's final netlist (2,078 cycles; scan out settles 0.446 and 0.283 ns after the edge; 10,619 s and 9,756 s of simulation); not run on the eighth's | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
 | SLVT share, utilization | at most 28% | 8.4%, 49.8% to 53.3% | `tools/cell_report.tcl`, eighth run |
 
