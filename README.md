@@ -34,9 +34,9 @@ arrive about 45 ps late. The fix is open. Release 1.0 waits for it.
 The RTL freeze is the second one, declared at **8ba49b7** (`LAYER_CHECKERS`
 = 3; the first was 8afc2ed), and the outline is fixed at 181.44 x 270.00 um
 (die) and 177.12 x 265.68 um (core), see [doc/plan.rst](doc/plan.rst). The
-figures below come from the eighth run unless a row names another. The views
-and the netlist tests were built on the eighth run's database too; the
-integration notes still give the sixth run's clock figures.
+figures below come from the eighth run unless a row names another. The views,
+the netlist tests and the integration notes' clock figures come from the
+eighth run's database too.
 
 Earlier runs: [runs/seventh_pass.rst](runs/seventh_pass.rst) (20377b4,
 SIGNOFF FAIL from a name clash of the clock split, fixed at f9d6e87),
@@ -86,8 +86,7 @@ the eighth run's database) and the integration notes
 ([doc/integration.rst](doc/integration.rst)). CI (`make ci`) runs on every
 landing. What is open: the own clock report's insertion and skew at SS and
 skew at FF (one detoured clock net, above), the SDF scan runs on the eighth
-run's netlist, the integration notes' clock figures for the eighth run, and
-release 1.0, which waits for the clock report to pass.
+run's netlist, and release 1.0, which waits for the clock report to pass.
 
 ## Tools
 
