@@ -177,10 +177,22 @@ detailed route followed it; the BUFx8 after it takes 79.6 ps at SS. The
 two runs differ before the global route in the split of ten wide leaves
 (20377b4; the detoured net is not one of them) and in what the repairs after the
 tree changed (this run's 40 ps margin), and which of those changes led the
-global router round this net was not traced. No check of the flow catches a clock
-net routed far beyond its pin box. That check, and a reroute of such a net
-before the detailed route, is the next fix, to be judged at global route by
-the clock report on the global route's estimates.
+global router round this net was not traced. The buffer and its two loads sit on
+either side of the SRAM ``u_lanes1.u_ram`` (x = 90.7 to 99.1 um, y = 100.3 to
+133.9 um): the driver at x = 101.2 um to its east, ``clkbuf_4_14__f`` at
+x = 87.9 um to its west, and the leaves under that load on both sides again
+(x = 86 and 102 um). The detour runs round the macro's south end at
+y = 100 um instead of over it. A fresh global route of this run's
+``5_1_grt.odb`` (four threads, platform layer settings) routed the same net
+with 180 um of guide for 23 um of pin box when clocks may use M2 to M7, and
+put the latest register at 378 to 399 ps on global-route estimates with
+either layer range, so the clock-layer range alone does not mend it. The
+tree builder clusters sinks across the macro, and the global router then
+takes whichever way round is free. No check of the flow catches a clock
+net routed far beyond its pin box. That check, and a tree that keeps each
+tree net on one side of a macro (or moves its buffer over the macro's
+straps), are the next fix, to be judged at global route by the clock report
+on the global route's estimates.
 
 Trial beside the run: a one-hot word pick for the inner L3 step
 ---------------------------------------------------------------
