@@ -190,8 +190,8 @@ either layer range, so the clock-layer range alone does not mend it. The
 tree builder clusters sinks across the macro, and the global router then
 takes whichever way round is free. No check of the flow catches a clock
 net routed far beyond its pin box. That check, and a tree that keeps each
-tree net on one side of a macro (or moves its buffer over the macro's
-straps), are the next fix, to be judged at global route by the clock report
+tree net on one side of a macro (or that routes such a net over the macro on M6
+and M7), are the next fix, to be judged at global route by the clock report
 on the global route's estimates.
 
 Trial beside the run: a one-hot word pick for the inner L3 step
