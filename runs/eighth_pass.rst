@@ -182,7 +182,11 @@ either side of the SRAM ``u_lanes1.u_ram`` (x = 90.7 to 99.1 um, y = 100.3 to
 133.9 um): the driver at x = 101.2 um to its east, ``clkbuf_4_14__f`` at
 x = 87.9 um to its west, and the leaves under that load on both sides again
 (x = 86 and 102 um). The detour runs round the macro's south end at
-y = 100 um instead of over it. A fresh global route of this run's
+y = 100 um instead of over it. The global route's congestion report of its
+fifth iteration (``congestion-5.rpt``) lists horizontal overflow in GCells
+over that macro (x = 91 to 98 um, y = 107 to 131 um, capacity 6, usage 7),
+from parser data and lane write data crossing it, one of them the tree
+net below this one (``clknet_4_14__leaf_clock_tap_2_1_out``). A fresh global route of this run's
 ``5_1_grt.odb`` (four threads, platform layer settings) routed the same net
 with 180 um of guide for 23 um of pin box when clocks may use M2 to M7, and
 put the latest register at 378 to 399 ps on global-route estimates with
