@@ -55,7 +55,7 @@ on slew of one net and clock-pin slew of one leaf),
 | March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the eighth run's final netlist, the fault run reports `u_crcres` | signoff bench; `make test-netlist` ([runs/eighth_pass.rst](runs/eighth_pass.rst)) |
 | Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, eighth run |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; the same six survivors as before, each settled: 9, 17, 31 and 103 proved equivalent (`make proofs`), 3 and 108 caught by unit benches | same; [runs/mutants.rst](runs/mutants.rst) |
-| Cells | at most 150,000 | 111,884 synthesized (105,520 buffers and ties aside) | same (`size`) |
+| Cells | at most 150,000 | 111,892 synthesized (105,520 buffers and ties aside) | same (`size`) |
 | RTL against final netlist | equal | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | same |
 | Setup at SS, routed | met in every mode | +23.04 ps | same |
 | Hold, routed | met in every mode | +10.97 ps at FF | same |
