@@ -29,8 +29,8 @@ ORFS := taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_TOP_PARAMS='LAYER_CHECKERS $(LAYER_CHECKERS)'
 STAGE := tools/stage
 
-.PHONY: all synth floorplan place checks cts grt route eco eco-hold vt final own-checks signoff
-.PHONY: early check-floorplan picture congestion ci design clean
+.PHONY: all synth floorplan place checks cts grt route eco eco-hold vt final own-checks signoff signoff-1.0
+.PHONY: early check-floorplan picture density-picture congestion ci design clean
 
 all: checks
 
@@ -101,28 +101,36 @@ final: vt
 	$(STAGE) final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/scripts/final_rc.tcl -- \
 	  $(ORFS) do-finish do-gds
 
-# the project's own checks on the final layout
-F := $(RESULTS)/6_final
-SCAN := $(RESULTS)/csum_scan.txt
+# the project's own checks on a final layout:
+# $(call own_checks,FINAL,SCAN DESCRIPTION,START DATABASE,CPUS)
 # Each check runs when one before it fails, and any failure fails the target
 # (the third whole run stopped after the clock report and left the cell
 # report out).
-own-checks: final
-	status=0; \
-	CSUM_SCAN_ODB=$(F).odb CSUM_SCAN_DESCRIPTION=$(SCAN) taskset -c $(CPUS) openroad -no_init -exit -threads 4 flow/scripts/scan_description.tcl || status=1; \
-	taskset -c $(CPUS) tools/scan_shift.py $(F).v $(SCAN) --models models/*.sv || status=1; \
-	taskset -c $(CPUS) tools/xcheck.py $(F).v --models models/*.sv || status=1; \
-	CSUM_CLOCK_ODB=$(F).odb CSUM_CLOCK_SPEF=$(F).spef taskset -c $(CPUS) openroad -no_init -exit -threads 4 tools/clock_report.tcl || status=1; \
-	CSUM_CELL_START=$(RESULTS)/2_floorplan.odb CSUM_CELL_FINAL=$(F).odb CSUM_SCAN_DESCRIPTION=$(SCAN) taskset -c $(CPUS) openroad -no_init -exit tools/cell_report.tcl || status=1; \
+own_checks = status=0; \
+	CSUM_SCAN_ODB=$(1).odb CSUM_SCAN_DESCRIPTION=$(2) taskset -c $(4) openroad -no_init -exit -threads 4 flow/scripts/scan_description.tcl || status=1; \
+	taskset -c $(4) tools/scan_shift.py $(1).v $(2) --models models/*.sv --work $(dir $(2))dft/scan_shift || status=1; \
+	taskset -c $(4) tools/xcheck.py $(1).v --models models/*.sv --work $(dir $(2))dft/xcheck || status=1; \
+	CSUM_CLOCK_ODB=$(1).odb CSUM_CLOCK_SPEF=$(1).spef taskset -c $(4) openroad -no_init -exit -threads 4 tools/clock_report.tcl || status=1; \
+	CSUM_CELL_START=$(3) CSUM_CELL_FINAL=$(1).odb CSUM_SCAN_DESCRIPTION=$(2) taskset -c $(4) openroad -no_init -exit tools/cell_report.tcl || status=1; \
 	exit $$status
 
-# The sign-off command runs even when an own check fails, and either failure
-# fails the target. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+F := $(RESULTS)/6_final
+SCAN := $(RESULTS)/csum_scan.txt
+own-checks: final
+	$(call own_checks,$(F),$(SCAN),$(RESULTS)/2_floorplan.odb,$(CPUS))
+
+# Release 1.0 is signed off beside the 1.1 ECO (mk/eco.mk), each on its own
+# CPUs. The sign-off command runs even when an own check fails, and any
+# failure fails the target. SIGNOFF_ARGS=--record writes each
+# configuration's figures to its record.
 signoff: final
-	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-1.0 signoff-1.1
+
+signoff-1.0: final
+	status=0; start=$$(date +%s); \
 	taskset -c $(CPUS) signoff run signoff/csum.toml --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff-1.0: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
 early: checks
@@ -137,6 +145,13 @@ picture: place
 	  taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 	taskset -c $(CPUS) klayout -zz -rd boxes=$(REPORTS)/3_place_boxes.txt -rd picture=$(REPORTS)/3_place.png \
 	  -r flow/scripts/picture.py
+
+# cell density and macros of the final layout, which the routed picture hides
+density-picture: final
+	CSUM_PICTURE_ODB=$(F).odb CSUM_PICTURE_BOXES=$(REPORTS)/6_final_density.txt \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -exit tools/density_picture.tcl
+	taskset -c $(CPUS) klayout -zz -rd boxes=$(REPORTS)/6_final_density.txt -rd picture=$(REPORTS)/6_final_density.png \
+	  -r tools/density_picture.py
 
 # congestion map of the global route (needs the GUI, so it runs under xvfb-run)
 congestion: grt

@@ -189,7 +189,9 @@ sum to zero modulo 0xFFFF, and bad if not, except:
 
 - UDP over IPv4 with a checksum field of 0 is not checked;
 - UDP over IPv6 with a checksum field of 0 is not checked when its destination
-  port is the configured VXLAN or Geneve port, and bad otherwise;
+  port is the configured VXLAN or Geneve port and ``CTRL.udp6_zero_ok`` is 1,
+  as RFC 6935, Section 5 allows for tunnels. It is bad otherwise, as RFC 8200,
+  Section 8.1 requires;
 - the L4 slot is not checked when its enclosing L3 is bad, when that L3's
   payload end lies beyond the frame's data end, or when the L3 is a fragment
   (IPv4 with MF set or a nonzero fragment offset, or IPv6 with a fragment
@@ -264,10 +266,11 @@ without an error.
 ======= ============ ==== ======================= ===================================
 Address Name         Dom  Reset                   Fields
 ======= ============ ==== ======================= ===================================
-0x000   ID           pclk 0x43530100              constant block identity
+0x000   ID           pclk 0x43530101              constant block identity
 0x004   SCRATCH      pclk 0x00000000              read and write, no function
 0x008   APB_STATUS   pclk                         [0] core in reset (read only)
-0x100   CTRL         core 0x00000003              [0] l3_check_en, [1] l4_check_en
+0x100   CTRL         core 0x00000007              [0] l3_check_en, [1] l4_check_en,
+                                                  [2] udp6_zero_ok
 0x104   TUNNEL_PORTS core 0x17C112B5              [15:0] VXLAN port (4789),
                                                   [31:16] Geneve port (6081)
 0x108   DIGEST       core 0x00000000              [0] enable, [3:1] layer slot,
@@ -395,7 +398,7 @@ provides EXTEST and SAMPLE.
 =========== ====== ======= =========================================================
 Instruction Code   Length  Data register
 =========== ====== ======= =========================================================
-IDCODE      0001   32      0x1C5D0001 (version 1, part 0xC5D0, manufacturer 0,
+IDCODE      0001   32      0x2C5D0001 (version 2, part 0xC5D0, manufacturer 0,
                            bit 0 set); selected after reset
 MBIST       1000   11      [0] start, [1] done, [2] pass, [10:3] fail of u_buf0 to
                            u_buf3, u_lanes0, u_lanes1, u_crcres, u_context
@@ -429,3 +432,21 @@ addresses (64 for the buffer macros), in 1,280 operations.
 If the start bit falls before step 2, BIST releases ``s_axis_tready`` and
 clears nothing. If it falls during the run, the run stops and step 4 follows.
 A full sequence through the TAP at 25 MHz takes about 5,000 core cycles.
+
+Revisions
+---------
+
+This document describes revision 1.1. Revision 1.0 differs from it in three
+points, and in nothing else:
+
+- ``CTRL`` has no bit 2. UDP over IPv6 with a checksum field of 0 to the VXLAN
+  or Geneve port always reads not checked, which equals 1.1 with
+  ``udp6_zero_ok`` at 1, its reset value. ``CTRL`` resets to 0x00000003.
+- ``ID`` reads 0x43530100. Its low byte is the revision.
+- IDCODE is 0x1C5D0001 (version 1).
+
+``udp6_zero_ok`` takes effect like the other ``CTRL`` bits (see Access timing):
+a packet uses the value that the core held when it accepted its first beat.
+The bit applies to every L4 slot that has a checker. With ``LAYER_CHECKERS``
+at 3, slot 3 reads not checked in any case.
+

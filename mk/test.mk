@@ -6,6 +6,7 @@
 TEST := $(BUILD)/test
 TEST_MODELS := $(wildcard models/*.sv)
 TEST_FAULT ?= u_crcres
+MBIST_BENCH ?= tb/csum_mbist_tap_tb.sv
 
 # The flow is a prerequisite only for the default netlist, so that F and SCAN
 # can name a netlist from elsewhere without rebuilding this one.
@@ -16,9 +17,9 @@ test-netlist: $(TEST_FLOW)
 	status=0; \
 	CSUM_SIM_CPU=$(CPUS) tools/scan_shift.py $(F).v $(SCAN) --models $(TEST_MODELS) \
 	  --work $(TEST)/scan_shift || status=1; \
-	CSUM_SIM_CPU=$(CPUS) tools/mbist_tap.py $(F).v --models $(TEST_MODELS) --extended \
+	CSUM_SIM_CPU=$(CPUS) tools/mbist_tap.py $(F).v --models $(TEST_MODELS) --bench $(MBIST_BENCH) --extended \
 	  --work $(TEST)/mbist_pass || status=1; \
-	CSUM_SIM_CPU=$(CPUS) tools/mbist_tap.py $(F).v --models $(TEST_MODELS) --fault $(TEST_FAULT) \
+	CSUM_SIM_CPU=$(CPUS) tools/mbist_tap.py $(F).v --models $(TEST_MODELS) --bench $(MBIST_BENCH) --fault $(TEST_FAULT) \
 	  --work $(TEST)/mbist_fault || status=1; \
 	exit $$status
 

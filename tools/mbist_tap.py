@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--expect", help="memories the BIST must report failing, by the same text rule; "
                         "the --fault text when not given")
     parser.add_argument("--extended", action="store_true", help="check BYPASS and abort one run before the full run")
+    parser.add_argument("--bench", default=BENCH, help="TAP bench, for a revision's patched copy")
     arguments = parser.parse_args()
     expect = arguments.expect if arguments.expect is not None else arguments.fault
 
@@ -58,7 +59,7 @@ def main():
                 raise Failure(f"{name} is not a port of {arguments.top}")
         models = delayed_models(cell_models(masters, arguments.work), arguments.work)
         binary = os.path.join(arguments.work, "mbist_tap.vvp")
-        run(["iverilog", "-g2012", "-o", binary, "-s", "csum_mbist_tap_tb", BENCH, arguments.netlist, models]
+        run(["iverilog", "-g2012", "-o", binary, "-s", "csum_mbist_tap_tb", arguments.bench, arguments.netlist, models]
             + arguments.models, os.path.join(arguments.work, "compile.log"))
 
         plusargs = []

@@ -1,0 +1,88 @@
+# Detailed route of the nets that an ECO step changed, every other wire held
+#
+# The router rewires nets around any marker it finds on reading a routed
+# database, so untouched nets are held by swapping each wire for a FIXED copy
+# of itself while the changed nets are routed, and the originals go back
+# afterwards. A held wire that the router altered stops the stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_ROOT)/../eco/eco_procs.tcl
+read_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).odb
+set block [ord::get_db_block]
+
+# nets to route, from the step's list
+set routed {}
+set channel [open $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).txt]
+foreach line [split [read $channel] \n] {
+  lassign [split $line " "] kind name
+  if {$kind ne "net"} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: no net $name"
+  }
+  dict set routed [$net getName] $net
+}
+close $channel
+if {![dict size $routed]} {
+  puts "eco route: no nets to route, the database is passed on"
+  file copy -force $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).txt $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).txt
+  orfs_write_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).odb
+  exit
+}
+dict for {name net} $routed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# hold the rest
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} continue
+  set original [$net getWire]
+  $original detach
+  eco::copy_wire $original [odb::dbWire_create $net] FIXED
+  dict set held [$net getName] [list $original [eco::wire_signature $net]]
+}
+puts "eco route: [dict size $routed] nets to route, [dict size $held] held"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(CSUM_ECO_OUTPUT)_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+
+# originals back
+set altered {}
+dict for {name entry} $held {
+  lassign $entry original signature
+  set net [$block findNet $name]
+  if {[eco::wire_signature $net] ne $signature} {
+    lappend altered $name
+  }
+  odb::dbWire_destroy [$net getWire]
+  $original attach $net
+}
+if {[llength $altered]} {
+  error "eco route: the router altered [llength $altered] held wires: [lrange $altered 0 9]"
+}
+set open {}
+dict for {name net} $routed {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  error "eco route: [llength $open] nets left unrouted: [lrange $open 0 9]"
+}
+
+set channel [open $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).txt w]
+dict for {name net} $routed {
+  puts $channel "net $name"
+}
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).odb
