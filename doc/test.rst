@@ -180,13 +180,15 @@ shifts bit 0 first. Capture-IR loads 0101.
 =========== ====== ================================================================
 Instruction Code   Data register
 =========== ====== ================================================================
-IDCODE      0001   32 bits, 0x1C5D0001; selected after Test-Logic-Reset
+IDCODE      0001   32 bits, 0x2C5D0001; selected after Test-Logic-Reset
 MBIST       1000   11 bits, below
 BYPASS      1111   1 bit, loaded with 0 in Capture-DR; every other code selects it
 =========== ====== ================================================================
 
-IDCODE 0x1C5D0001 is version 1 (bits 31 to 28), part number 0xC5D0 (bits 27
-to 12), manufacturer 0 (bits 11 to 1) and bit 0 set.
+IDCODE 0x2C5D0001 is version 2 (bits 31 to 28), part number 0xC5D0 (bits 27
+to 12), manufacturer 0 (bits 11 to 1) and bit 0 set. The version counts the
+block's revisions: release 1.0 reads 0x1C5D0001 and revision 1.1 reads
+0x2C5D0001, and nothing else in the TAP differs between them.
 
 ===== ============ ======== =========================================================
 Bit   Name         Access   Meaning
@@ -224,7 +226,8 @@ bits with TMS 1 on the last, then 1 and 0, n + 5 cycles. The steps are:
    (the ingress drops it, and ``CORE_STATUS`` bit 3 falls). Until that last
    beat the ingress is dropping what it takes as the rest of a packet cut off
    by the reset, counts that packet as open, and BIST waits for it.
-2. Read IDCODE with a 32-bit DR scan and compare it with 0x1C5D0001.
+2. Read IDCODE with a 32-bit DR scan and compare it with 0x2C5D0001
+   (0x1C5D0001 on release 1.0).
 3. Load MBIST with an IR scan of 1000. The bits shifted out are 0101.
 4. Write start with an 11-bit DR scan of 0x001. Within 30 ``clk`` cycles the
    ingress closes after the packet in progress. BIST takes the memories once
@@ -256,8 +259,8 @@ they were not, the ingress reopens and nothing is cleared.
 BIST simulation
 ~~~~~~~~~~~~~~~
 
-``tools/mbist_tap.py`` compiles ``tb/csum_mbist_tap_tb.sv`` with the final
-netlist, the Yosys cell models and the macro models, and runs it at
+``tools/mbist_tap.py`` compiles ``tb/csum_mbist_tap_tb.sv`` (for revision 1.1
+the patched copy's, ``make eco-test-netlist``) with the final netlist, the Yosys cell models and the macro models, and runs it at
 ``clk`` 1 GHz, ``apb_pclk`` 100 MHz and ``jtag_tck`` 25 MHz. The flip-flop
 models update 10 ps after their clock edge. The clock tree has no delay in
 this simulation but one more buffer in front of each macro than in front of

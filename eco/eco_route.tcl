@@ -80,6 +80,13 @@ if {[llength $open]} {
   error "eco route: [llength $open] nets left unrouted: [lrange $open 0 9]"
 }
 
+set report [open $::env(REPORTS_DIR)/$::env(CSUM_ECO_OUTPUT)_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if {$violations} {
+  error "eco route: $violations routing violations, see $::env(CSUM_ECO_OUTPUT)_drc.rpt"
+}
+
 set channel [open $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).txt w]
 dict for {name net} $routed {
   puts $channel "net $name"
