@@ -248,3 +248,48 @@ and covered by the bench run named.
        flops are cleared one ``clk`` edge before the logic behind them, with
        no asynchronous gate.
      - ``+test=reset_core``
+
+Findings on revision 1.1
+------------------------
+
+Revision 1.1 (``CTRL.udp6_zero_ok``, see *Qomolangma-CSUM interface*,
+section Revisions) was worked through in the same way before its patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A driver written for 1.0 that sets the checks with a plain write of
+       0x00000003 to ``CTRL`` clears ``udp6_zero_ok``, and zero-checksum UDP
+       over IPv6 to the tunnel ports then reads bad.
+     - moderate
+     - None in the block: the reset value keeps 1.0's behaviour, and the
+       integration notes tell software to write bit 2 as 1 or to
+       read-modify-write ``CTRL``.
+     - ``+test=apb`` (``CTRL`` reset value and read-back);
+       *Qomolangma-CSUM integration*, section Revision 1.1
+   * - R2
+     - A bit sampled at another stage than the rest of the configuration lets
+       a packet whose first beat meets the ``CTRL`` write take
+       ``l3_check_en`` from one value and ``udp6_zero_ok`` from the other.
+     - serious
+     - The bit is copied with ``beat_cfg`` at the first beat and follows
+       ``cfg`` through the parser stage by stage.
+     - ``+test=apb``: a first beat swept across the write one cycle at a
+       time, with a write that sets bit 2 and clears ``l3_check_en``
+   * - R3
+     - With three layer checkers the inner L4 slot has no checker, and 1.0's
+       netlist has no inner tunnel flag left to gate, so an ECO netlist could
+       not serve a build with four checkers.
+     - minor
+     - The ECO is made for the released build (``LAYER_CHECKERS`` = 3). The
+       RTL patch serves any count.
+     - unit bench ``tb/unit/check`` at 3 and 4 checkers on the patched RTL;
+       ``equiv`` of the ECO's netlist

@@ -770,3 +770,44 @@ first version of this plan. They are listed with their tests in
   them inside the setup window of the MAC's or the APB master's flops. Now
   the ready and valid flops are cleared one edge before the logic behind
   them.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``CTRL.udp6_zero_ok`` and moves ``ID`` and IDCODE on, as
+*Qomolangma-CSUM interface*, section Revisions, states. It is made as an ECO
+on the routed 1.0 database, so release 1.0 keeps its RTL and scripts and is
+still built by the same ``make``.
+
+The new bit follows ``l3_check_en`` (bit 45 of ``cfg_t``) through every
+register that carries the configuration to the parser's final stage: the
+``CTRL`` register itself, the ingress beat copy taken at a packet's first
+beat, and the parser's stages 2 to 6. That is seven new flip-flops. The bit
+leads ``beat_t`` and stays out of ``cfg_t``, so no 1.0 register changes its
+bit position or name. Only the outer L4 slot reads the bit, because with
+three layer checkers the inner L4 slot has no checker and synthesis has
+already removed its tunnel flag. The parser's tunnel flag for that slot
+(``final_l4[31]``) is ANDed with the stage 6 copy of the bit on its way to
+the final judgement.
+
+The ECO script (``eco/rev1_1_edit.tcl``) finds every object by name and
+copies the logic in front of each new register from the register that it
+follows, with that register's sources swapped for the new ones. ``CTRL`` bit
+2 reads back through a copy of bit 1's read logic, since both bits have a
+source of the same kind in every register (``l4_check_en`` and the new bit,
+``vxlan_port`` bits 1 and 2, ``digest_layer`` bits 0 and 1, BIST done and
+pass, and the counters' bits 1 and 2). ``ID`` bit 0 takes bit 8's read logic
+on bit 0's sources, ORed with its own, and IDCODE bits 28 and 29 swap their
+logic. Gates that no longer drive anything are removed. A copied gate that
+already exists on the same inputs is used as it is.
+
+The new cells are legalized with every 1.0 cell locked. The fillers that
+they overlap are removed and listed, every other filler stays under its own
+name, and the room left beside the new cells is filled again. New flops hang
+on the leaf clock net of their sibling's branch (the same clock gate, or the
+ungated tree) whose driver lies nearest, and each goes into the chain just
+ahead of the nearest scan flop of its clock, so the 16 chains stay within
+one flop of each other plus the new ones. The changed nets are routed with
+every other wire held, repair runs on the extracted parasitics with 5 ps
+margins, below release 1.0's sign-off slack, and the nets that it changes
+are routed the same way.

@@ -509,6 +509,7 @@ proc eco::legalize {new_insts fill_prefix} {
 
   set boxes [lmap inst $new_insts {$inst getBBox}]
   set restored 0
+  set gaps {}
   foreach filler $fillers {
     lassign $filler name master x y orient placement
     set master [[ord::get_db] findMaster $master]
@@ -523,6 +524,7 @@ proc eco::legalize {new_insts fill_prefix} {
     }
     if {$overlap} {
       lappend removed_fillers $filler
+      dict lappend gaps [list $y $orient] [list $x $x2]
       continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -531,9 +533,77 @@ proc eco::legalize {new_insts fill_prefix} {
     $inst setPlacementStatus $placement
     incr restored
   }
-  filler_placement -prefix $fill_prefix $::env(FILL_CELLS)
+  set pieces [eco::fill_gaps $gaps $boxes $fill_prefix]
   global_connect
-  puts "eco: [llength $new_insts] cells legalized, $restored fillers restored, [llength $removed_fillers] removed in all"
+  puts "eco: [llength $new_insts] cells legalized, $restored fillers restored, [llength $removed_fillers] removed in all,\
+    $pieces fill pieces added"
+}
+
+# The room that removed fillers leave beside the new cells, filled again from
+# the widest fill cell down. gaps holds the removed fillers' spans by row.
+proc eco::fill_gaps {gaps boxes prefix} {
+  variable block
+  set masters {}
+  foreach name $::env(FILL_CELLS) {
+    if {![string match *_[lindex [split [lindex $::env(FILL_CELLS) 0] _] end] $name]} continue
+    set master [[ord::get_db] findMaster $name]
+    lappend masters [list $master [$master getWidth]]
+  }
+  set masters [lsort -integer -decreasing -index 1 $masters]
+  set count 0
+  dict for {row spans} $gaps {
+    lassign $row y orient
+    # spans merged, then the new cells cut out
+    set free {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span a b
+      if {[llength $free] && $a <= [lindex $free end 1]} {
+        lset free end 1 [expr {max([lindex $free end 1], $b)}]
+      } else {
+        lappend free [list $a $b]
+      }
+    }
+    foreach box $boxes {
+      if {[$box yMin] > $y || [$box yMax] <= $y} continue
+      set cut {}
+      foreach span $free {
+        lassign $span a b
+        if {[$box xMax] <= $a || [$box xMin] >= $b} {
+          lappend cut $span
+          continue
+        }
+        if {[$box xMin] > $a} {
+          lappend cut [list $a [$box xMin]]
+        }
+        if {[$box xMax] < $b} {
+          lappend cut [list [$box xMax] $b]
+        }
+      }
+      set free $cut
+    }
+    foreach span $free {
+      lassign $span x b
+      while {$x < $b} {
+        set placed 0
+        foreach entry $masters {
+          lassign $entry master width
+          if {$x + $width > $b} continue
+          set inst [odb::dbInst_create $block $master $prefix$count]
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr count
+          set x [expr {$x + $width}]
+          set placed 1
+          break
+        }
+        if {!$placed} {
+          error "eco: a gap of [expr {$b - $x}] units at $x $y fits no fill cell"
+        }
+      }
+    }
+  }
+  return $count
 }
 
 # A load that only the scan path uses: a scan input, or a buffer or
