@@ -119,11 +119,17 @@ SCAN := $(RESULTS)/csum_scan.txt
 own-checks: final
 	$(call own_checks,$(F),$(SCAN),$(RESULTS)/2_floorplan.odb,$(CPUS))
 
-# Release 1.0 is signed off beside the 1.1 ECO (mk/eco.mk), each on its own
-# CPUs. The sign-off command runs even when an own check fails, and any
-# failure fails the target. SIGNOFF_ARGS=--record writes each
-# configuration's figures to its record.
+# Release 1.0 and revision 1.1 (mk/eco.mk) are signed off side by side, each
+# on its own CPUs, once the ECO is built. The ECO's routes take about 22 GB,
+# and one of them started beside the 1.0 flow's route was killed for memory
+# on this 47 GB machine, so the ECO does not run beside a sign-off. The
+# sign-off command runs even when an own check fails, and any failure fails
+# the target. SIGNOFF_ARGS=--record writes each configuration's figures to
+# its record.
 signoff: final
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-1.1 || { echo "signoff: the 1.1 ECO failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "signoff: 1.1 ECO built in $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-1.0 signoff-1.1
 
 signoff-1.0: final

@@ -83,11 +83,8 @@ eco-1.1: eco-synth eco-gds
 eco-own-checks: eco-1.1
 	$(call own_checks,$(ECO_F),$(ECO_SCAN),$(RESULTS)/2_floorplan.odb,$(ECO_CPUS))
 
-# the ECO and its sign-off, beside that of 1.0
-signoff-1.1: final
-	start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-1.1 || { echo "signoff-1.1: the ECO failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	echo "signoff-1.1: ECO built in $$(( $$(date +%s) - start )) s"; \
+# the ECO's sign-off and own checks, beside those of 1.0
+signoff-1.1: eco-1.1
 	status=0; start=$$(date +%s); \
 	taskset -c $(ECO_CPUS) signoff run signoff/csum_rev1_1.toml --out $(ECO)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
