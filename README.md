@@ -17,28 +17,29 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The ninth whole `make signoff`, from a clean checkout of **2372e3d** with one
-commit from start to end, gives **SIGNOFF PASS** for `csum` (28 checks pass,
-six not applicable), recorded with `--record` in `runs/signoff.csv`, and every
-own check of the same `make signoff` passes, the clock report included
-([runs/ninth_pass.rst](runs/ninth_pass.rst)). Setup and hold are met in every
-mode at every corner (+11.27 ps at SS, +9.61 ps at FF), and `signoff/pending`
-is empty. Closure is reached. The change over the eighth run, whose clock
-report failed on one clock net that the global route sent round an SRAM,
-gives each tap region that a macro divides a tap on either side of it, and
-the global route stage now stops on a detoured clock net.
+**Release 1.0** is commit **2372e3d** (RTL freeze **8ba49b7**), signed off
+by the ninth whole `make signoff` from a clean checkout: **SIGNOFF PASS** for
+`csum` (28 checks pass, six not applicable, recorded in `runs/signoff.csv`),
+every own check passing, and `signoff run signoff/csum.toml --release` on
+the same build giving SIGNOFF PASS (29 checks)
+([runs/ninth_pass.rst](runs/ninth_pass.rst)). Its figures are the 1.0
+column below.
 
-**Release 1.0** is commit **2372e3d**, built by that run, with the RTL of the
-second freeze (**8ba49b7**). `signoff run signoff/csum.toml --release` on the
-same build gives **SIGNOFF PASS** (29 checks pass, the recorded figures
-included; five not applicable), see the record's *Release run*.
+**Revision 1.1** (job in progress) adds `CTRL.udp6_zero_ok` and moves `ID`
+to 0x43530101 and IDCODE to 0x2C5D0001 ([doc/interface.rst](doc/interface.rst),
+Revisions). It is an ECO on the 1.0 routed database: the RTL, model and
+bench change is `eco/rev1_1.patch`, applied to a copy under `build/eco/src`,
+and the ECO is a set of scripted stages in `eco/` driven by
+[mk/eco.mk](mk/eco.mk) (`make eco-1.1`), with its own sign-off configuration
+`signoff/csum_rev1_1.toml` (same locked limits, a `[frozen]` table on the
+1.0 final database). `make signoff` builds release 1.0, then the ECO, and
+then signs off both side by side ([doc/plan.rst](doc/plan.rst), Revision
+1.1; [runs/rev1_1.rst](runs/rev1_1.rst)). Release 1.1 is **not made yet**:
+its whole `make signoff` and `--release` run have not run. What has run is
+in the 1.1 column.
 
-The RTL freeze is the second one, declared at **8ba49b7** (`LAYER_CHECKERS`
-= 3; the first was 8afc2ed), and the outline is fixed at 181.44 x 270.00 um
-(die) and 177.12 x 265.68 um (core), see [doc/plan.rst](doc/plan.rst). The
-figures below come from the ninth run unless a row names another. The views,
-the netlist tests and the integration notes' clock figures come from the
-ninth run's database too.
+The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
+(core), see [doc/plan.rst](doc/plan.rst).
 
 Earlier runs: [runs/eighth_pass.rst](runs/eighth_pass.rst) (dc78b62,
 SIGNOFF PASS, own clock report failed),
@@ -52,47 +53,50 @@ on slew of one net and clock-pin slew of one leaf),
 [runs/second_pass.rst](runs/second_pass.rst) (e7473f9),
 [runs/make_pass.rst](runs/make_pass.rst) (0e1af57).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 | signoff bench, ninth run (2372e3d) |
-| Latency, last beat in to out | at most 12 cycles | 12 | same |
-| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the ninth run's final netlist, the fault run reports `u_crcres` | signoff bench; `make test-netlist` ([runs/ninth_pass.rst](runs/ninth_pass.rst)) |
-| Bench, coverage, gate-level bench, equivalence | pass | pass | make signoff, ninth run |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled: 9, 17 and 103 proved equivalent (`make proofs`), 3 and 108 caught by unit benches | same; [runs/mutants.rst](runs/mutants.rst) |
-| Cells | at most 150,000 | 111,892 synthesized | same (`size`) |
-| RTL against final netlist | equal | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | same |
-| Setup at SS, routed | met in every mode | +11.27 ps | same |
-| Hold, routed | met in every mode | +9.61 ps at FF | same |
-| Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | same |
-| Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | same |
-| Crossings | every one listed | pass | same |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF | `tools/clock_report.tcl`, ninth run |
-| Clock-pin slew at TT | 60 ps | 29.5 ps | make signoff, ninth run |
-| Port skew of clk | 50 ps | 35.5 ps at SS | same |
-| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | same |
-| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | same |
-| Power (estimate) | reported | 121.1 mW at TT on the workload | same |
-| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | own checks, ninth run |
-| Scan shift with routed delays | pass | pass at SS (max) and FF (min) on the ninth run's final netlist (2,078 cycles; scan out settles 0.455 and 0.287 ns after the edge; 11,417 s and 10,063 s of simulation) | `make test-netlist-sdf` ([runs/test_netlist.rst](runs/test_netlist.rst)) |
-| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% | `tools/cell_report.tcl`, ninth run |
+The 1.0 column comes from the ninth run (2372e3d) unless it names another
+source. The 1.1 column names its own runs.
 
-What is closed: the specification, reference model, RTL with its second
-freeze declared, the testbench, constraints by mode, every crossing listed,
-every sign-off check of `csum` in one `make signoff` from a clean checkout
-(ninth run: setup, hold, slew, clock-pin slew, port skew, IR drop as an
-estimate, the RTL comparison, DRC, LVS and routing), the own clock, cell,
-scan and X checks of that run, every mutant survivor, the flow to GDS by
-`make signoff` with a scripted ECO stage (`make eco`), two ECO repair rounds
-on the routed parasitics (`make eco-hold`) and a threshold swap stage
-(`make vt`), the test targets on the final netlist (`make test-netlist`,
+| Target | Limit | 1.0: ninth run (2372e3d) | 1.1 |
+|---|---|---|---|
+| Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 (signoff bench) | 100 and 50 (`signoff --only lock,design,bench,coverage,mutants` on `csum-rev1_1`, 25801f8 patch) |
+| Latency, last beat in to out | at most 12 cycles | 12 | 12 (same run) |
+| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the final netlist, the fault run reports `u_crcres` (`make test-netlist`) | 2,960 (RTL, same run); final netlist not yet run |
+| Bench, coverage | pass | pass | pass: 12 runs, coverage 3 of 3 items (same run) |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30 and 18 of 20; the same five survivors, none in the new logic (same run) |
+| Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,956 synthesized (Yosys, `make eco-synth`) |
+| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | equivalence of the ECO's edit passes on a trial (1.0 floorplan database, see the record); final layout not yet signed off |
+| Setup at SS, routed | met in every mode | +11.27 ps | not yet run |
+| Hold, routed | met in every mode | +9.61 ps at FF | not yet run |
+| Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | - |
+| Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | not yet run |
+| Crossings | every one listed | pass | not yet run |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | not yet run |
+| Clock-pin slew at TT | 60 ps | 29.5 ps | not yet run |
+| Port skew of clk | 50 ps | 35.5 ps at SS | not yet run |
+| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | not yet run |
+| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | not yet run |
+| Power (estimate) | reported | 121.1 mW at TT on the workload | not yet run |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | not yet run |
+| Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
+| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | not yet run |
+| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | not yet run |
+
+What is closed: release 1.0 as above, with the specification, reference
+model, RTL, testbench, constraints by mode, every crossing listed, the flow
+to GDS, the test targets on the final netlist (`make test-netlist`,
 `make test-netlist-sdf`, [doc/test.rst](doc/test.rst)), the hand-off views
-(`make views`, each read back by its consumer, built on the ninth run's
-database) and the integration notes
-([doc/integration.rst](doc/integration.rst)). CI (`make ci`) runs on every
-landing, and release 1.0 is made, with the SDF scan runs passing on its
-netlist at SS and FF. What is open: every figure that rests on the
-typical-only SRAM views (IR drop, power and the macros' timing) stays an
-estimate.
+(`make views`) and the integration notes
+([doc/integration.rst](doc/integration.rst)). For revision 1.1: its
+specification, the patch and its bench, coverage and mutants, and the ECO
+scripts, whose edit passes the equivalence check on a trial. CI (`make ci`)
+runs on every landing.
+
+What is open: release 1.1 (the ECO's layout, its sign-off, own checks,
+netlist tests and views, and its `--release` run); the reference model's
+unit test, which fails on the 1.0 sources and which no target runs
+(`signoff/pending`, `model_self_test`); and every figure that rests on the
+typical-only SRAM views (IR drop, power and the macros' timing), which stays
+an estimate.
 
 ## Tools
 
