@@ -1,0 +1,105 @@
+Revision 1.1 ECO
+================
+
+Revision 1.1 adds ``CTRL.udp6_zero_ok`` (bit 2, reset 1) and moves ``ID`` to
+0x43530101 and IDCODE to 0x2C5D0001 (*Qomolangma-CSUM interface*, section
+Revisions). It is made as an ECO on release 1.0's final database, as
+*Qomolangma-CSUM design plan*, section Revision 1.1, describes. This record
+gives the trials that shaped the scripts, then the ECO's own run.
+
+Patch, bench and mutants
+------------------------
+
+``eco/rev1_1.patch`` changes seven RTL files, the reference model, both
+benches and three unit benches, and ``make eco-src`` applies it to a copy
+under ``build/eco/src`` whose design description names the copied files
+(``tools/eco_design.py``). Synthesis of the copy (``make eco-synth``, 3 min
+14 s on three threads) gives 111,956 cells against 1.0's 111,892, and its
+registers differ from 1.0's by the seven new ones and by the register kinds
+that Yosys writes into the names of IDCODE bits 28 and 29:
+
+.. code-block:: text
+
+   > u_control.u_apb_regs.udp6_zero_ok$_SDFFE_PP1P_
+   > u_ingress.beat_udp6_zero_ok$_DFFE_PN_
+   > u_check.u_parser.udp6_zero_ok[2]$_DFFE_PP_   (and [3] to [6])
+   < u_control.u_tap.dr_shift[28]$_DFFE_PP_        > ...$_SDFFCE_PP0P_
+   < u_control.u_tap.dr_shift[29]$_SDFFCE_PP0P_    > ...$_DFFE_PP_
+
+The bench covers the bit both ways at both tunnel ports (default, swapped
+and random port values) and at ports one bit away, over IPv4 and IPv6, in
+the ``cases`` run; in the ``apb`` run a first beat swept across a ``CTRL``
+write one ``clk`` cycle at a time in both directions (a single switch, 23
+cycles after the write is issued), a stream of 60 packets with one switch,
+and long packets with idle cycles between their beats that straddle the
+write; the reset values of ``CTRL`` and ``ID``; and IDCODE through the TAP
+in both benches. The write that sets bit 2 also clears ``l3_check_en``, so
+a packet that took one field from each value would fail. The run counts
+stay at twelve.
+
+``signoff run signoff/csum_rev1_1.toml --only lock,design,bench,coverage,mutants``
+on the committed patch (CPUs 8 to 11):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 184 s
+   PASS  coverage     3 of 3 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 648 s
+   figures: bench_beats_per_100_cycles=100 bench_packets_per_100_cycles=50 bench_latency_cycles=12 bench_mbist_cycles=2960
+
+The survivors are 3, 9 and 17 (all) and 103 and 108 (control), the same
+five as release 1.0's draw, each settled in ``runs/mutants.rst``. None lies
+in the new logic. Hand mutants of the new logic in a scratch copy of the
+patched RTL, each run through all twelve runs: the ``CTRL`` bit's reset
+value, a lost reset, a lost write and a stuck read-back, the parser reading
+the wrong pipeline stage or stage 2 directly, ``&&`` for ``||`` in the
+parser's rule and the IDCODE constant are all caught. The ingress copy
+reloaded on every beat is not, and cannot be: the parser samples the copy
+only on first beats, so the change shows at no port.
+
+The reference model's own unit test, ``tb/unit/model``, which no target
+runs, fails 358 of its 11,474 checks on the 1.0 sources as well as on the
+patched ones. It is listed in ``signoff/pending`` (``model_self_test``).
+
+Trials of the edit
+------------------
+
+The edit first ran on 1.0's ``2_floorplan.odb`` of this session's rebuild,
+without placement, clocks or chains, and ``signoff --only equiv`` compared
+its netlist with the patched synthesis:
+
+- All functional loads of the tunnel flag's QN moved to the gated flag:
+  ``final_l4[31]`` differed too, because the flag's only load is a gate of
+  its own hold logic that also feeds the judgement. The flag now keeps its
+  own hold logic, and the judgement gets a copy of that gate on the gated
+  flag.
+- The new flops' ``SE`` left open: the seven new registers differed. With
+  ``SE`` on the scan enable, equiv passed, 6 of 6 items, 102 s. In the ECO
+  proper the chain stitching connects ``SE``.
+
+The whole edit stage then ran on the rebuild's ``5_3_fillcell.odb``
+(routed, filled). ``filler_placement``, run after the old fillers had gone
+back, filled every gap again over them (DPL-0033, 164,206 overlaps), so the
+stage now fills the room beside the new cells itself. The stage then gave
+40 cells added (7 flops and 33 gates), 6 removed, 66 fillers removed and 60
+fill pieces added, with 109 nets to route, in 1 min 23 s. ``signoff --only
+frozen`` on that database against its start:
+
+.. code-block:: text
+
+   pass ports, pins, pin_order, outline: 0 changes
+   fail placement: 6 changes: _135268_ (removed), _135273_ (removed), _135274_ (removed), _165156_ (removed), _167390_ (removed) and 1 more
+   fail clock_tree: 7 changes: u_check.u_parser.udp6_zero_ok[2]$_DFFE_PP_ (added), ... and 2 more
+   figures: cells_added=40 cells_removed=6 cells_resized=0 cells_moved=0 nets_rerouted=75
+
+Fill cells are not counted as cells. The route stage on the same database,
+started beside the 1.0 flow's own ECO route, held 124,312 nets, routed the
+109 and reached 20% of its first iteration with 0 violations before it was
+killed for memory (exit 137, about 22 GB each on a 47 GB machine). Since
+then ``make signoff`` builds the ECO before either sign-off starts.
+
+``tools/lef_pins.py``, which compares the pins of the 1.0 and 1.1 abstracts,
+was seen to fail on a LEF with one rectangle 0.1 um taller (``d[0]
+differs``, exit 1) and on one without pins (exit 1).
