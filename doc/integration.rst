@@ -318,6 +318,31 @@ The second port's copy uses the same views. It needs the following:
 The SRAM cells keep the platform's names in the GDS. Any other block of the
 NIC that uses cells of the same names must use the same views of them.
 
+Revision 1.1
+------------
+
+Revision 1.1 changes three things that chip software and test programs see,
+and nothing at the ports or in the layout's outline, pins or supplies:
+
+- ``CTRL`` bit 2, ``udp6_zero_ok``, resets to 1, so ``CTRL`` reads
+  0x00000007 after reset and the block then behaves as 1.0. Software written
+  for 1.0 that writes ``CTRL`` as 0x00000003 clears the bit, and UDP over
+  IPv6 with a checksum field of 0 to the VXLAN or Geneve port then reads
+  bad. Such software must write bit 2 as 1, or read-modify-write ``CTRL``.
+- ``ID`` reads 0x43530101.
+- IDCODE reads 0x2C5D0001, so a test program that compares IDCODE needs the
+  new value, and a chip whose copies carry different revisions can tell
+  them apart.
+
+The layout is release 1.0's with the ECO's cells added in free sites (see
+*Qomolangma-CSUM design plan*, section Revision 1.1). ``make eco-views``
+builds its views into ``build/eco/views`` and checks that the abstract's
+pins equal 1.0's, shape for shape (``tools/lef_pins.py``). Seven flip-flops
+join the scan chains, each in the chain of its nearest scan flop, and the
+scan chain description is written again from the ECO's database. Its
+timing models and clock insertion are those of the 1.1 views, which are
+built from the ECO's final database.
+
 Views
 -----
 
