@@ -221,3 +221,33 @@ run itself):
    SIGNOFF PASS csum: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.0 is this run: commit 2372e3d, RTL freeze 8ba49b7.
+
+Hold buffers by stage
+---------------------
+
+Release 1.0's final netlist holds 10,559 hold buffers (cells named
+``hold*``, all ``BUFx2_ASAP7_75t_L``), 769.75 um2 in all, 4.4% of the cell
+area of 17,602.3 um2. ``tools/hold_by_stage.tcl`` gives each to the first
+stage database that holds it. The databases are those of this session's
+rebuild of 2372e3d's flow (2026-12-27, eight threads, CPUs 0 to 7), whose
+stages repeat the ninth run's: 804 global-route and 3,819 ECO hold buffers,
+5 in the first ECO round, setup +11.27 ps and hold +9.61 ps after it.
+
+============================== ======== ========== =====================================
+Stage                          Buffers  Area (um2) Repair that inserted them
+============================== ======== ========== =====================================
+placement                      0        0          none
+tree (``4_cts``)               5,931    432.37     the tree stage's hold repair, which
+                                                   reports 4,482 insertions (RSZ-0032)
+global route (``5_1_grt``)     804      58.61      repair on the global route
+ECO (``5_4_eco``)              3,819    278.41     repair on the extracted route, 15 ps
+                                                   margin
+ECO round 1                    5        0.36       hold below 10 ps on the routed ECO
+ECO round 2                    0        0          database passed on
+threshold swap                 0        0          none
+total                          10,559   769.75
+============================== ======== ========== =====================================
+
+The tree stage's repair names 4,482 insertions while 5,931 ``hold*`` cells
+first appear in its database; where the other 1,449 come from inside that
+stage is not traced.

@@ -15,6 +15,11 @@ gds = "build/eco/flow/results/asap7/csum/rev1_1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/csum/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_135268_", "_135272_", "_135273_", "_135274_", "_165156_", "_167390_", "_167391_",
+  "u_control.u_apb_regs.udp6_zero_ok*", "u_ingress.beat_udp6_zero_ok*", "u_check.u_parser.udp6_zero_ok*",
+]
+reason = """placement: the seven gates named are removed because copies of a like bit's logic replace them, four in front of core_rdata[2], two in front of IDCODE bit 28 and one in front of bit 29 (eco/rev1_1_edit.tcl); clock tree: the seven registers of CTRL.udp6_zero_ok are new sinks on existing leaf nets"""
 
 # modes, the first is the main one
 [[mode]]

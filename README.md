@@ -15,6 +15,12 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ![Routed layout, ninth whole run (2372e3d)](runs/ninth_pass_route.png)
 
+Release 1.0's cell density in 5 um bins, white empty to dark blue at 80% or
+more of the bin (most reads 0.905), with the eight SRAM macros in grey
+(`make density-picture`, rebuild of 2372e3d on 2026-12-27):
+
+![Cell density and macros, release 1.0](runs/release1_0_density.png)
+
 ## Status
 
 **Release 1.0** is commit **2372e3d** (RTL freeze **8ba49b7**), signed off
@@ -80,6 +86,20 @@ source. The 1.1 column names its own runs.
 | Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
 | SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | not yet run |
 | ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | not yet run |
+
+Release 1.0's final netlist holds 10,559 hold buffers (`BUFx2_ASAP7_75t_L`,
+769.75 um2, 4.4% of the cell area), counted by `tools/hold_by_stage.tcl` on
+this session's rebuild of 2372e3d, whose stages repeat the ninth run's
+([runs/ninth_pass.rst](runs/ninth_pass.rst), Hold buffers by stage):
+
+| Stage | Hold buffers | Area (um2) |
+|---|---|---|
+| tree | 5,931 | 432.37 |
+| global route | 804 | 58.61 |
+| ECO on the extracted route | 3,819 | 278.41 |
+| ECO round 1 | 5 | 0.36 |
+| ECO round 2, threshold swap | 0 | 0 |
+| total | 10,559 | 769.75 |
 
 What is closed: release 1.0 as above, with the specification, reference
 model, RTL, testbench, constraints by mode, every crossing listed, the flow
