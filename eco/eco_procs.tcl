@@ -676,59 +676,3 @@ proc eco::wire_signature {net} {
   }
   return $signature
 }
-
-# A copy of a wire, path by path, with another wire type. The decoder gives
-# no rectangle to Tcl, so patches are read from the raw stream, where each
-# is opcode 14 followed by its four coordinates.
-proc eco::copy_wire {source target wire_type} {
-  set rectangles {}
-  for {set index 0} {$index < [$source length]} {incr index} {
-    if {([$source getOpcode $index] & 0x1f) == 0x0e} {
-      lappend rectangles [lmap offset {0 1 2 3} {$source getData [expr {$index + $offset}]}]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  set encoder [odb::dbWireEncoder]
-  $decoder begin $source
-  $encoder begin $target
-  set junctions {}
-  set rectangle 0
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    set rule {}
-    if {$opcode <= 3} {
-      set layer [$decoder getLayer]
-      set junction [expr {$opcode == 0 ? "" : [$decoder getJunctionValue]}]
-      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-        $decoder next
-        set rule [$decoder getRule]
-      }
-    }
-    switch $opcode {
-      0 {$encoder newPath $layer $wire_type {*}$rule}
-      1 {$encoder newPath [dict get $junctions $junction] $wire_type {*}$rule}
-      2 {$encoder newPathShort [dict get $junctions $junction] $layer $wire_type {*}$rule}
-      3 {$encoder newPathVirtualWire [dict get $junctions $junction] $layer $wire_type {*}$rule}
-      4 {
-        lassign [$decoder getPoint] x y
-        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
-      }
-      5 {
-        lassign [$decoder getPoint_ext] x y extension
-        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
-      }
-      6 {dict set junctions [$decoder getJunctionId] [$encoder addVia [$decoder getVia]]}
-      7 {dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]]}
-      8 {
-        $encoder addRect {*}[lindex $rectangles $rectangle]
-        incr rectangle
-      }
-      9 {$encoder addITerm [$decoder getITerm]}
-      10 {$encoder addBTerm [$decoder getBTerm]}
-      11 {}
-      default {error "eco: wire opcode $opcode cannot be copied"}
-    }
-  }
-  $encoder end
-}

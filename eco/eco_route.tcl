@@ -1,9 +1,12 @@
-# Detailed route of the nets that an ECO step changed, every other wire held
+# Detailed route of the nets that an ECO step changed
 #
-# The router rewires nets around any marker it finds on reading a routed
-# database, so untouched nets are held by swapping each wire for a FIXED copy
-# of itself while the changed nets are routed, and the originals go back
-# afterwards. A held wire that the router altered stops the stage.
+# Only the changed nets lose their wires, and the router routes them among
+# the wires that the others keep. Holding the others as FIXED copies of
+# their wires stopped the first ECO route with DRT-1231 on the scan enable
+# of a flop that no edit touched (u_check.u_parser.data[813]/SE), since
+# fixed wires close off pin access points, so the others stay ROUTED. The
+# router may then rework an untouched net where it meets a fault, and every
+# such net is named in the step's list and counted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_ROOT)/../eco/eco_procs.tcl
@@ -35,16 +38,13 @@ dict for {name net} $routed {
   }
 }
 
-# hold the rest
-set held {}
+# the others, as they stand
+set others {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} continue
-  set original [$net getWire]
-  $original detach
-  eco::copy_wire $original [odb::dbWire_create $net] FIXED
-  dict set held [$net getName] [list $original [eco::wire_signature $net]]
+  dict set others [$net getName] [eco::wire_signature $net]
 }
-puts "eco route: [dict size $routed] nets to route, [dict size $held] held"
+puts "eco route: [dict size $routed] nets to route, [dict size $others] others keep their wires"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(CSUM_ECO_OUTPUT)_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -56,20 +56,14 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$route_args
 
-# originals back
-set altered {}
-dict for {name entry} $held {
-  lassign $entry original signature
-  set net [$block findNet $name]
-  if {[eco::wire_signature $net] ne $signature} {
-    lappend altered $name
+# untouched nets that the router reworked
+set reworked {}
+dict for {name signature} $others {
+  if {[eco::wire_signature [$block findNet $name]] ne $signature} {
+    lappend reworked $name
   }
-  odb::dbWire_destroy [$net getWire]
-  $original attach $net
 }
-if {[llength $altered]} {
-  error "eco route: the router altered [llength $altered] held wires: [lrange $altered 0 9]"
-}
+puts "eco route: [llength $reworked] untouched nets reworked by the router"
 set open {}
 dict for {name net} $routed {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -90,6 +84,9 @@ if {$violations} {
 set channel [open $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).txt w]
 dict for {name net} $routed {
   puts $channel "net $name"
+}
+foreach name $reworked {
+  puts $channel "reworked $name"
 }
 close $channel
 orfs_write_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).odb
