@@ -26,6 +26,29 @@ foreach line [split [read $channel] \n] {
   dict set routed [$net getName] $net
 }
 close $channel
+
+# Cells whose pins an earlier attempt found without an access point
+# (DRT-1231) have every net rerouted, as a route of that net's own makes room
+# for the pin (mk/eco.mk repeats the stage with them).
+set freed {}
+set free_file $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).free
+if {[file exists $free_file]} {
+  set channel [open $free_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco route: no cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $routed [$net getName]]} continue
+      dict set routed [$net getName] $net
+      lappend freed [$net getName]
+    }
+  }
+  close $channel
+  puts "eco route: [llength $freed] nets of cells without pin access routed too"
+}
 if {![dict size $routed]} {
   puts "eco route: no nets to route, the database is passed on"
   file copy -force $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).txt $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).txt
@@ -87,6 +110,9 @@ dict for {name net} $routed {
 }
 foreach name $reworked {
   puts $channel "reworked $name"
+}
+foreach name $freed {
+  puts $channel "freed $name"
 }
 close $channel
 orfs_write_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_OUTPUT).odb

@@ -29,6 +29,22 @@ ECO_ORFS := taskset -c $(ECO_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	FLOW_VARIANT=$(ECO_VARIANT) VERILOG_TOP_PARAMS='LAYER_CHECKERS $(LAYER_CHECKERS)'
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(1) RUN_LOG_NAME_STEM=$(2)
 
+# A route of an ECO step, from database $(1) to $(2). The router can stop on
+# a pin without an access point (DRT-1231) on a cell that no edit touched,
+# so up to eight attempts run, each with the nets of every such cell found
+# so far rerouted too.
+ECO_LOGS := $(ECO)/flow/logs/asap7/csum/$(ECO_VARIANT)
+eco_route = rm -f $(ECO_RESULTS)/$(2).free; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(ECO_STAGE) $(3) $(ECO_RESULTS)/$(2).odb $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).txt \
+	    eco/eco_procs.tcl eco/eco_route.tcl -- \
+	    $(call ECO_RUN,eco_route.tcl,$(2)) CSUM_ECO_INPUT=$(1) CSUM_ECO_OUTPUT=$(2) && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(2).log); \
+	  [ -n "$$pins" ] || exit 1; \
+	  for pin in $$pins; do printf "%s\n" "$${pin%/*}" >> $(ECO_RESULTS)/$(2).free; printf "eco route: %s has no access point, its cell's nets go with attempt %d\n" "$$pin" $$((attempt + 1)); done; \
+	done; \
+	exit 1
+
 # patched sources
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -52,9 +68,7 @@ eco-edit: final
 
 # detailed route of the edited nets, every other wire held
 eco-route: eco-edit
-	$(ECO_STAGE) eco-route $(ECO_RESULTS)/7_2_route.odb $(ECO_RESULTS)/7_1_edit.odb $(ECO_RESULTS)/7_1_edit.txt \
-	  eco/eco_procs.tcl eco/eco_route.tcl -- \
-	  $(call ECO_RUN,eco_route.tcl,7_2_route) CSUM_ECO_INPUT=7_1_edit CSUM_ECO_OUTPUT=7_2_route
+	$(call eco_route,7_1_edit,7_2_route,eco-route)
 
 # repair on the extracted parasitics, and a route of what it changed
 eco-repair: eco-route
@@ -62,9 +76,7 @@ eco-repair: eco-route
 	  eco/eco_procs.tcl eco/eco_repair.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(call ECO_RUN,eco_repair.tcl,7_3_repair) CSUM_ECO_INPUT=7_2_route CSUM_ECO_OUTPUT=7_3_repair \
 	  CSUM_ECO_EDIT=7_1_edit CSUM_ECO_PREFIX=eco_1_1 CSUM_ECO_FILL=ECO_1_1_REPAIR_FILL_
-	$(ECO_STAGE) eco-route2 $(ECO_RESULTS)/7_4_route.odb $(ECO_RESULTS)/7_3_repair.odb $(ECO_RESULTS)/7_3_repair.txt \
-	  eco/eco_procs.tcl eco/eco_route.tcl -- \
-	  $(call ECO_RUN,eco_route.tcl,7_4_route) CSUM_ECO_INPUT=7_3_repair CSUM_ECO_OUTPUT=7_4_route
+	$(call eco_route,7_3_repair,7_4_route,eco-route2)
 
 # final database, netlist, parasitics, scan description and GDS
 eco-final: eco-repair
