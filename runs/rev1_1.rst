@@ -103,3 +103,47 @@ then ``make signoff`` builds the ECO before either sign-off starts.
 ``tools/lef_pins.py``, which compares the pins of the 1.0 and 1.1 abstracts,
 was seen to fail on a LEF with one rectangle 0.1 um taller (``d[0]
 differs``, exit 1) and on one without pins (exit 1).
+
+The ECO's run
+-------------
+
+The ECO runs on this session's rebuild of release 1.0 (a clone of 6dc5367,
+whose flow inputs are 2372e3d's, eight threads on CPUs 0 to 7, 09:28 to
+13:21, 3 h 53 min). The rebuild repeats the ninth run's figures at every
+stage that both records give: 111,892 synthesized cells, 129 slew buffers
+and 3,819 hold buffers in the ECO stage, 5 hold buffers in round 1 with
+setup +11.27 ps and hold +9.61 ps after it, round 2 passed on, no threshold
+swap, and its views read 127,837 instances and +11.27 ps of setup at SS.
+The ECO stages ran from a clone of later commits on the same build, which
+kept every 1.0 stage (``inputs unchanged``), six threads on CPUs 8 to 13.
+
+Edit, on ``6_final.odb`` (1 min 25 s): 43 cells added (7 flops and 36
+gates), 7 removed, 70 fillers removed, 62 fill pieces added, 116 nets to
+route. The seven new flops, their leaf clock nets and their places in the
+chains:
+
+.. code-block:: text
+
+   u_control.u_apb_regs.udp6_zero_ok     (81.2, 25.1)   clknet_2_3__leaf_u_control.u_apb_regs.config_clk   ahead of u_control.u_apb_regs.cfg[45]
+   u_ingress.beat_udp6_zero_ok           (81.6, 30.2)   clock_pad_leaf_0_22118262 (beat gate)              ahead of u_ingress.beat[557]
+   u_check.u_parser.udp6_zero_ok[2]      (80.7, 31.1)   clknet_leaf_8_clock_tap_2_0_out                    ahead of u_ingress.beat[542]
+   u_check.u_parser.udp6_zero_ok[3]      (82.2, 35.4)   clknet_leaf_7_clock_tap_2_0_out                    ahead of u_check.u_parser.cfg[58]
+   u_check.u_parser.udp6_zero_ok[4]      (82.4, 34.0)   clknet_leaf_7_clock_tap_2_0_out                    ahead of u_check.u_parser.cfg[137]
+   u_check.u_parser.udp6_zero_ok[5]      (84.0, 43.2)   clknet_leaf_21_clock_tap_2_0_out                   ahead of u_check.u_parser.cfg[182]
+   u_check.u_parser.udp6_zero_ok[6]      (85.9, 196.6)  clock_pad_leaf_0_9918140                           ahead of u_check.u_parser.cfg[229]
+
+The seven removed gates are four in front of ``core_rdata[2]``
+(``_135268_``, ``_135272_``, ``_135273_``, ``_135274_``), two in front of
+IDCODE bit 28 (``_167390_``, ``_167391_``) and one in front of bit 29
+(``_165156_``).
+
+First route, every untouched net held as a FIXED copy of its wire
+(128,265 held, 116 to route): DRT-1231 on
+``u_check.u_parser.data[813]$_DFF_P_/SE`` at 40% of the first iteration,
+a pin whose net (``net17701``, 48 scan enables) no edit touched. Second
+route, the untouched nets left ROUTED: the same DRT-1231 at the same
+place, so holding the wires was not its cause. As the known trap for an
+ECO's route on a routed block says, the stage now reroutes every net of a
+cell whose pin has no access point and runs again; the third route, with
+data[813]'s five nets added (121 to route), passed that point.
+
