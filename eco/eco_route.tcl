@@ -1,12 +1,11 @@
 # Detailed route of the nets that an ECO step changed
 #
 # Only the changed nets lose their wires, and the router routes them among
-# the wires that the others keep. Holding the others as FIXED copies of
-# their wires stopped the first ECO route with DRT-1231 on the scan enable
-# of a flop that no edit touched (u_check.u_parser.data[813]/SE), since
-# fixed wires close off pin access points, so the others stay ROUTED. The
-# router may then rework an untouched net where it meets a fault, and every
-# such net is named in the step's list and counted.
+# the wires that the others keep as they are (ROUTED). The router may rework
+# an untouched net where it meets a fault, and every such net is named in
+# the step's list and counted. Holding the others as FIXED copies of their
+# wires was tried first and stopped with DRT-1231 on the scan enable of a
+# flop that no edit touched, as the ROUTED route did (runs/rev1_1.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_ROOT)/../eco/eco_procs.tcl
