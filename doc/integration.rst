@@ -10,8 +10,9 @@ on the east edge. APB, TAP and resets come in on the south edge, and the scan
 ports are on the north edge. The behaviour at the ports is specified in
 *Qomolangma-CSUM interface*.
 
-The block has not passed sign-off yet. The figures below name the run they
-come from, and the last section lists what is still open.
+Release 1.0 is signed off, and the figures below are its own unless they
+name another run. Revision 1.1 (section Revision 1.1) is not signed off
+yet. The last section lists what is still open.
 
 Outline and layers
 ------------------
@@ -437,8 +438,9 @@ DRC, LVS and routing, and its own clock, cell, scan and X checks pass (run
 record *Ninth whole run*). What is not signed off is what rests on the
 typical-only SRAM views (the IR drop, the power and the macros' timing at
 SS and FF, all estimates). The scan shift with routed delays passes on the
-ninth run's netlist at SS and FF. The rest of this section is the history of the
-misses of earlier runs.
+ninth run's netlist at SS and FF. Revision 1.1 has no signed-off layout
+yet, so its views are not handed off. The rest of this section is the
+history of the misses of earlier runs.
 
 The first whole sign-off run, on the first
 full pass (8afc2ed), gave SIGNOFF FAIL, and every miss stands as a row in the
