@@ -21,17 +21,6 @@ set output $::env(CSUM_ECO_OUTPUT)
 set setup_margin 5.0
 set hold_margin 5.0
 
-# the ECO's registers, which keep the names that synthesis gives them
-set eco_flops {}
-set channel [open $::env(RESULTS_DIR)/$::env(CSUM_ECO_EDIT).txt]
-foreach line [split [read $channel] \n] {
-  lassign [split $line " "] kind name
-  if {$kind eq "added"} {
-    dict set eco_flops $name 1
-  }
-}
-close $channel
-
 read_routed_parasitics $::env(CSUM_ECO_INPUT)
 read_flow_sdc
 eco_report "$::env(CSUM_ECO_INPUT), routed"
@@ -65,14 +54,13 @@ if {$late || $short || $electrical} {
     if {[$net isSpecial]} continue
     dict set before [$net getName] [net_signature $net]
   }
-  # Only the ECO's own cells may be resized; the release's cells stay as
-  # they are, and new buffers go on their nets.
+  # Cells are not made dont_touch against resizing: the hold repair then
+  # cannot reconnect their pins to a buffer (RSZ-3009 on the first ECO's
+  # only hold miss, into a 1.0 flop's SI). The frozen check of sign-off
+  # shows any 1.0 cell that the repair resized or moved.
   set old_insts {}
   foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [[$inst getMaster] getName]
-    if {![string match $::env(CSUM_ECO_PREFIX)* [$inst getName]] && ![dict exists $eco_flops [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
   }
 
   source $::env(FASTROUTE_TCL)
@@ -88,7 +76,6 @@ if {$late || $short || $electrical} {
   }
   set new_insts {}
   foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $old_insts $name]} {

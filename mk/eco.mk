@@ -72,10 +72,10 @@ eco-route: eco-edit
 
 # repair on the extracted parasitics, and a route of what it changed
 eco-repair: eco-route
-	$(ECO_STAGE) eco-repair $(ECO_RESULTS)/7_3_repair.odb $(ECO_RESULTS)/7_2_route.odb $(ECO_RESULTS)/7_1_edit.txt \
+	$(ECO_STAGE) eco-repair $(ECO_RESULTS)/7_3_repair.odb $(ECO_RESULTS)/7_2_route.odb \
 	  eco/eco_procs.tcl eco/eco_repair.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(call ECO_RUN,eco_repair.tcl,7_3_repair) CSUM_ECO_INPUT=7_2_route CSUM_ECO_OUTPUT=7_3_repair \
-	  CSUM_ECO_EDIT=7_1_edit CSUM_ECO_PREFIX=eco_1_1 CSUM_ECO_FILL=ECO_1_1_REPAIR_FILL_
+	  CSUM_ECO_PREFIX=eco_1_1 CSUM_ECO_FILL=ECO_1_1_REPAIR_FILL_
 	$(call eco_route,7_3_repair,7_4_route,eco-route2)
 
 # final database, netlist, parasitics, scan description and GDS
