@@ -441,17 +441,23 @@ proc eco::scan_source {net} {
 }
 
 # A new scan flop goes into the chain just ahead of the nearest scan flop of
-# the same clock port whose chain predecessor has that clock too.
+# the same clock port whose chain predecessor has that clock too, and one on
+# its own leaf clock net comes first: the first ECO put a parser flop ahead
+# of a beat flop whose clock came 68 ps later and missed hold by 9.64 ps at
+# FF on that link.
 proc eco::stitch {flop port} {
   variable block
   lassign [$flop getLocation] x y
+  set leaf [eco::pin_net $flop CLK]
   set candidates {}
   foreach inst [$block getInsts] {
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] other_x other_y
-    lappend candidates [list $inst [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    set other_leaf [[$inst findITerm CLK] getNet]
+    lappend candidates [list $inst [expr {$other_leaf eq $leaf ? 0 : 1}] \
+      [expr {abs($other_x - $x) + abs($other_y - $y)}]]
   }
-  foreach candidate [lsort -integer -index 1 $candidates] {
+  foreach candidate [lsort -integer -index 1 [lsort -integer -index 2 $candidates]] {
     set next [lindex $candidate 0]
     if {[eco::clock_port $next] ne $port} continue
     set scan_in [eco::pin_net $next SI]
