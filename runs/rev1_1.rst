@@ -146,4 +146,40 @@ place, so holding the wires was not its cause. As the known trap for an
 ECO's route on a routed block says, the stage now reroutes every net of a
 cell whose pin has no access point and runs again; the third route, with
 data[813]'s five nets added (121 to route), passed that point.
+It ended with 0 violations after four iterations, 25 untouched nets
+reworked by the router, in 46 min for the three attempts.
+
+On that routed database (``7_2_route.odb``), ``signoff --only
+frozen,equiv`` against the 1.0 final database and the patched synthesis:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 349 s
+   PASS  frozen       7 of 7 items passed, 426 s
+           note: placement: frozen.except allows 7 changes
+           note: clock_tree: frozen.except allows 7 changes
+   figures: cells_added=43 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=150
+
+The repair stage read setup +11.27 ps (the release's own worst path) and
+hold -9.64 ps at FF on its parasitics, with one endpoint within 5 ps of
+hold: the new chain link from ``u_check.u_parser.udp6_zero_ok[2]`` (ungated
+tree, clock 266.1 ps at SS) to ``u_ingress.beat[542]/SI`` (beat gate, 334.5
+ps), -1.17 ps at SS. Its hold repair stopped with RSZ-3009 (``insert_buffer
+failed on drvr_pin u_check.u_parser.udp6_zero_ok[2]/QN``), because the
+stage had made every 1.0 cell dont_touch against resizing, which also bars
+reconnecting their pins. Two changes followed: the repair no longer sets
+dont_touch (the frozen check shows any 1.0 cell that it resizes or moves),
+and the stitching puts a new flop ahead of a scan flop on its own leaf net
+first. With that, the same edit puts ``udp6_zero_ok[2]`` ahead of
+``u_check.u_parser.cfg[90]`` and ``udp6_zero_ok[5]`` ahead of
+``u_check.u_parser.data_4[344]``, both on their own leaf nets, and gives
+115 nets to route.
+
+A comment change to ``eco/eco_route.tcl`` between the runs made the stage
+tool redo the first route, and stopping that run removed its database, so
+the routed database above is gone and its figures stand only here. The
+route of the new edit was started by hand with the stage's own command and
+the earlier attempts' list of cells without pin access (data[813]), which
+saves the attempt that is known to stop; ``make`` keeps the stage once it
+has passed.
 
