@@ -42,7 +42,9 @@ and the ECO is a set of scripted stages in `eco/` driven by
 then signs off both side by side ([doc/plan.rst](doc/plan.rst), Revision
 1.1; [runs/rev1_1.rst](runs/rev1_1.rst)). Release 1.1 is **not made yet**:
 its whole `make signoff` and `--release` run have not run. What has run is
-in the 1.1 column.
+in the 1.1 column; the ECO's stages were being run again on this session's
+rebuild of 1.0 when this was written, after a hold miss on one new chain
+link (fixed by stitching to the same leaf net, see the record).
 
 The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
 (core), see [doc/plan.rst](doc/plan.rst).
@@ -70,7 +72,7 @@ source. The 1.1 column names its own runs.
 | Bench, coverage | pass | pass | pass: 12 runs, coverage 3 of 3 items (same run) |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30 and 18 of 20; the same five survivors, none in the new logic (same run) |
 | Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,956 synthesized (Yosys, `make eco-synth`) |
-| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | equivalence of the ECO's edit passes on a trial (1.0 floorplan database, see the record); final layout not yet signed off |
+| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | `equiv` passes (6 of 6) on the first routed ECO database, before repair (`signoff --only frozen,equiv`, 6e226b3 scripts); gate-level bench and RTL comparison not yet run |
 | Setup at SS, routed | met in every mode | +11.27 ps | not yet run |
 | Hold, routed | met in every mode | +9.61 ps at FF | not yet run |
 | Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | - |
@@ -85,7 +87,7 @@ source. The 1.1 column names its own runs.
 | Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | not yet run |
 | Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
 | SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | not yet run |
-| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | not yet run |
+| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | pass (7 of 7) on the same database, with the 7 removed gates and 7 new clock sinks excepted; 43 cells added, 7 removed, 0 resized, 0 moved, 150 nets rerouted |
 
 Release 1.0's final netlist holds 10,559 hold buffers (`BUFx2_ASAP7_75t_L`,
 769.75 um2, 4.4% of the cell area), counted by `tools/hold_by_stage.tcl` on
