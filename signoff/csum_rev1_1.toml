@@ -132,3 +132,29 @@ reason = "held core response, read in pclk only while ack_seen (u_ack_sync) is u
 [[goal]]
 figure = "die_area_um2"
 max = 48988.8
+
+# The ECO's own bounds, from its plan (doc/plan.rst, Revision 1.1): the edit
+# adds 7 flops and 36 gates and removes 7 gates, and the repair may add up
+# to two hold buffers on each of the seven new chain links. No 1.0 cell is
+# resized or moved. The routed nets are the edit's 115, the 5 of the one
+# cell without pin access, up to 40 that the router reworks (25 on the
+# first ECO route) and up to 40 for repair buffers.
+[[goal]]
+figure = "cells_added"
+max = 57
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
