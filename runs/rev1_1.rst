@@ -183,3 +183,41 @@ the earlier attempts' list of cells without pin access (data[813]), which
 saves the attempt that is known to stop; ``make`` keeps the stage once it
 has passed.
 
+Second ECO run, with the stitching to the same leaf (scripts of f7127e6,
+with the goals of the next commits, which no stage reads):
+
+============================== =============================================================
+Stage                          Result
+============================== =============================================================
+edit (``7_1_edit``)            43 cells added (7 flops, 36 gates), 7 removed, 70 fillers
+                               removed, 62 fill pieces, 115 nets to route; 15:00 to 15:02
+route (``7_2_route``)          started by hand with data[813]'s five nets freed (see above):
+                               120 nets routed, 28 untouched nets reworked by the router,
+                               0 violations after five iterations, 24.4 GB peak; 15:02 to
+                               15:47, of which 29 min 38 s detailed routing
+repair (``7_3_repair``)        setup +11.27 ps, hold +9.61 ps on the extracted parasitics,
+                               0 endpoints within 5 ps of either, 0 slew and capacitance
+                               misses: nothing to repair, database passed on; 4 min
+second route (``7_4_route``)   no nets, database passed on
+final and GDS                  ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``; 4 min
+============================== =============================================================
+
+The five freed nets are data[813]'s own: its clock leaf
+``clknet_leaf_47_clock_tap_2_0_out``, its scan enable ``net17701``, its D
+and QN nets and its scan input. The slack figures are the flow's own, with
+both corners in one session; they equal release 1.0's at the flow's final
+stage, so the worst paths are still 1.0's own. The new chain links are now
+on their own leaf nets: ``udp6_zero_ok[2]`` ahead of
+``u_check.u_parser.cfg[90]`` and ``udp6_zero_ok[5]`` ahead of
+``u_check.u_parser.data_4[344]``, the other five as in the first run. The
+scan description written from the final database has 16,565 flops in chains
+of 1,034 to 1,040.
+
+The picture marks the 43 cells of the edit in red, 3 um squares, on the cell
+density (5 um bins) and the macros (``make eco-picture``): the ``CTRL``
+register and its read-back at the south edge below the APB pins, the TAP's
+bits near them, the parser pipeline along x = 81 to 86 um, and its last
+stage and the gated tunnel flag near y = 197 um.
+
+.. image:: rev1_1_eco_cells.png
+
