@@ -214,10 +214,12 @@ scan description written from the final database has 16,565 flops in chains
 of 1,034 to 1,040.
 
 The picture marks the 43 cells of the edit in red, 3 um squares, on the cell
-density (5 um bins) and the macros (``make eco-picture``): the ``CTRL``
-register and its read-back at the south edge below the APB pins, the TAP's
-bits near them, the parser pipeline along x = 81 to 86 um, and its last
-stage and the gated tunnel flag near y = 197 um.
+density (5 um bins) and the macros (``make eco-picture``). Near the south
+edge lie IDCODE's two bits (y = 3 to 8 um) and the ``CTRL`` register with
+the read-back and ``ID`` logic (y = 24 to 27 um, x = 79 to 84 um). The
+ingress copy and parser stages 2 to 5 follow at x = 80 to 85 um up to
+y = 45 um, one copied gate of the stage 6 enable at y = 90 um, stage 6 near
+y = 197 um and the gated tunnel flag near y = 217 um.
 
 .. image:: rev1_1_eco_cells.png
 
