@@ -218,7 +218,7 @@ density (5 um bins) and the macros (``make eco-picture``). Near the south
 edge lie IDCODE's two bits (y = 3 to 8 um) and the ``CTRL`` register with
 the read-back and ``ID`` logic (y = 24 to 27 um, x = 79 to 84 um). The
 ingress copy and parser stages 2 to 5 follow at x = 80 to 85 um up to
-y = 45 um, one copied gate of the stage 6 enable at y = 90 um, stage 6 near
+y = 45 um, a copied buffer on the way from stage 5 to stage 6 at y = 90 um (its sibling's long wire has one), stage 6 near
 y = 197 um and the gated tunnel flag near y = 217 um.
 
 .. image:: rev1_1_eco_cells.png
