@@ -21,7 +21,11 @@ set output $::env(CSUM_ECO_OUTPUT)
 set setup_margin 5.0
 set hold_margin 5.0
 
-read_routed_parasitics $::env(CSUM_ECO_INPUT)
+# parasitics from their own stage (eco/eco_extract.tcl), so that this
+# database is written without an extraction in the session
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).spef
+}
 read_flow_sdc
 eco_report "$::env(CSUM_ECO_INPUT), routed"
 foreach corner {slow fast} {
@@ -103,8 +107,10 @@ if {$late || $short || $electrical} {
     }
   }
   puts "eco repair: [llength $new_insts] cells added, $changed nets to route"
+  close $channel
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
 } else {
+  close $channel
+  file copy -force $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).odb $::env(RESULTS_DIR)/$output.odb
   puts "eco repair: nothing to repair, the database is passed on"
 }
-close $channel
-orfs_write_db $::env(RESULTS_DIR)/$output.odb
