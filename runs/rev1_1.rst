@@ -223,3 +223,84 @@ y = 197 um and the gated tunnel flag near y = 217 um.
 
 .. image:: rev1_1_eco_cells.png
 
+Checks of the second ECO run
+----------------------------
+
+``signoff run signoff/csum_rev1_1.toml --only frozen,equiv,slack,electrical,goals``
+on its final database (CPUs 8 to 13, 16:00 to 16:15):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  frozen       7 of 7 items passed, 166 s
+           note: placement: frozen.except allows 7 changes
+           note: clock_tree: frozen.except allows 7 changes
+   PASS  slack        84 of 84 items passed, 854 s
+           pass setup/func/SS: 0.011273 ns (at least 0), u_check.u_parser.inner_next[17]$_DFFE_PP_/QN to u_check.u_parser.final_l4[52]$_DFFE_PP_/D
+   PASS  electrical   25 of 25 items passed, 851 s
+           pass slew/func/SS: 0 pins over; worst _106360_/A 0.3094 ns (at most 0.32)
+   figures: cells_added=43 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=84978
+            setup_slack_func_SS_ns=0.011273 hold_slack_func_SS_ns=0.02501
+            setup_slack_func_FF_ns=0.19584 hold_slack_func_FF_ns=0.009612
+
+The goals check failed only because this partial run measures no bench
+or die-area figure. The 84,978 nets rerouted are the fault: the repair
+stage extracted parasitics in its own session and then wrote its
+database, and extraction drops the router's patches from the wires it reads
+(the 1.0 ECO stages write their database before extracting for that
+reason), so nearly every net's wire differs from 1.0's. That final database
+is therefore not the one to sign off. Since c8a9dce the parasitics have a stage
+of their own (``eco/eco_extract.tcl``) that only reads the database, and
+the repair stage copies its input when it has nothing to repair; the
+corrected stages were run again from the kept route (below).
+
+Timing before and after, sign-off's figures (worst over the four modes):
+
+======================= ====================== ======================
+Figure                  1.0 (ninth run)        1.1, second ECO run
+======================= ====================== ======================
+setup at SS             +11.27 ps              +11.27 ps
+setup at FF             not in its record      +195.84 ps
+hold at FF              +9.61 ps               +9.61 ps
+hold at SS              not in its record      +25.01 ps
+slew, worst at SS       0.3094 ns              0.3094 ns
+======================= ====================== ======================
+
+The worst paths are release 1.0's own; no path through the new logic
+comes within 5 ps of either limit (the repair stage's count), and no hold
+buffer was added.
+
+Own checks on the same final database (CPUs 0 to 7):
+
+.. code-block:: text
+
+   scan shift: 16 chains of 1034 to 1040 cells and 2 lockup latches, 2088 cycles
+   SCAN SHIFT PASS
+   XCHECK PASS 1238 samples
+   mode     corner   earliest     latest     skew
+   func     slow       258.7      331.5     72.8  ok
+   func     fast       175.2      224.1     48.8  ok
+   shift    slow       258.7      323.5     64.8  ok
+   shift    fast       175.2      221.4     46.2  ok
+   (capture and mbist as func)
+   CLOCK REPORT PASS
+   cell: starting utilization            49.8%  50% +- 1 point
+   cell: final utilization               53.2%  none
+   cell: SLVT share                       8.3%  at most 28%
+   cell: scan chains              1034 to 1040 flops  within 5%
+   CELL REPORT PASS
+
+``make eco-test-netlist`` on its final netlist (CPU 14), with the patched
+copy's TAP bench:
+
+.. code-block:: text
+
+   scan shift: 16 chains of 1034 to 1040 cells and 2 lockup latches, 2088 cycles
+   SCAN SHIFT PASS
+   IDCODE 2c5d0001 at cycle 1860
+   MBIST TAP PASS: pass, 2980 cycles
+   MBIST TAP PASS: fail reported on u_crcres, 2960 cycles
+
+The netlist tests and the scan and X checks read the netlist, which the
+dropped patches do not change. The clock report read that database's SPEF.
+
