@@ -42,9 +42,13 @@ and the ECO is a set of scripted stages in `eco/` driven by
 then signs off both side by side ([doc/plan.rst](doc/plan.rst), Revision
 1.1; [runs/rev1_1.rst](runs/rev1_1.rst)). Release 1.1 is **not made yet**:
 its whole `make signoff` and `--release` run have not run. What has run is
-in the 1.1 column; the ECO's stages were being run again on this session's
-rebuild of 1.0 when this was written, after a hold miss on one new chain
-link (fixed by stitching to the same leaf net, see the record).
+in the 1.1 column, from the second ECO run on this session's rebuild of
+1.0 (scripts of f7127e6): it needs no repair and keeps 1.0's timing, but its
+final database was written after an extraction and lost the router's
+patches, so it is not the layout to sign off. The fix (c8a9dce) was being
+run from the kept route when this was written; DRC, LVS, routing, IR,
+power, clock-pin slew, port skew, crossings, the gate-level bench and the
+RTL comparison of 1.1 have not run.
 
 The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
 (core), see [doc/plan.rst](doc/plan.rst).
@@ -68,26 +72,26 @@ source. The 1.1 column names its own runs.
 |---|---|---|---|
 | Throughput | 100 beats, 50 packets per 100 cycles | 100 and 50 (signoff bench) | 100 and 50 (`signoff --only lock,design,bench,coverage,mutants` on `csum-rev1_1`, 25801f8 patch) |
 | Latency, last beat in to out | at most 12 cycles | 12 | 12 (same run) |
-| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the final netlist, the fault run reports `u_crcres` (`make test-netlist`) | 2,960 (RTL, same run); final netlist not yet run |
+| March C- through the TAP | at most 50,000 cycles | 2,960 (RTL); 2,980 pass and 2,960 fault run on the final netlist, the fault run reports `u_crcres` (`make test-netlist`) | 2,960 (RTL); on the second ECO run's final netlist 2,980 pass, with IDCODE read as 0x2C5D0001, and 2,960 fault run reporting `u_crcres` (`make eco-test-netlist`) |
 | Bench, coverage | pass | pass | pass: 12 runs, coverage 3 of 3 items (same run) |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30 and 18 of 20; the same five survivors, none in the new logic (same run) |
 | Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,956 synthesized (Yosys, `make eco-synth`) |
-| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | `equiv` passes (6 of 6) on the first routed ECO database, before repair (`signoff --only frozen,equiv`, 6e226b3 scripts); gate-level bench and RTL comparison not yet run |
-| Setup at SS, routed | met in every mode | +11.27 ps | not yet run |
-| Hold, routed | met in every mode | +9.61 ps at FF | not yet run |
+| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | `equiv` passes (6 of 6) on the first routed ECO database and on the second run's final one; gate-level bench and RTL comparison not yet run |
+| Setup at SS, routed | met in every mode | +11.27 ps | +11.27 ps, every mode (second ECO run, `signoff --only frozen,equiv,slack,electrical,goals`; see the record for why that database is not the one to sign off) |
+| Hold, routed | met in every mode | +9.61 ps at FF | +9.61 ps at FF, +25.01 ps at SS (same run) |
 | Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | - |
 | Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | not yet run |
 | Crossings | every one listed | pass | not yet run |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | not yet run |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (own checks on the same database) |
 | Clock-pin slew at TT | 60 ps | 29.5 ps | not yet run |
 | Port skew of clk | 50 ps | 35.5 ps at SS | not yet run |
-| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | not yet run |
+| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | 0.309 ns at SS (same run) |
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | not yet run |
 | Power (estimate) | reported | 121.1 mW at TT on the workload | not yet run |
-| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | not yet run |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,034 to 1,040, 2 lockup latches, 2,088 cycles; X check 1,238 samples), same database |
 | Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
-| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | not yet run |
-| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | pass (7 of 7) on the same database, with the 7 removed gates and 7 new clock sinks excepted; 43 cells added, 7 removed, 0 resized, 0 moved, 150 nets rerouted |
+| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | 8.3%, 49.8% to 53.2% (same database) |
+| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | pass (7 of 7) with the 7 removed gates and 7 new clock sinks excepted; 43 cells added, 7 removed, 0 resized, 0 moved, no hold buffer; nets rerouted 84,978 on the second run's final database because its repair stage wrote the database after an extraction (fixed at c8a9dce), 150 on the first run's routed database |
 
 Release 1.0's final netlist holds 10,559 hold buffers (`BUFx2_ASAP7_75t_L`,
 769.75 um2, 4.4% of the cell area), counted by `tools/hold_by_stage.tcl` on
