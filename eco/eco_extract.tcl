@@ -6,11 +6,7 @@
 # changed against release 1.0. The database is only read here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).odb
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
+source $::env(FLOW_ROOT)/scripts/eco_common.tcl
+load_routed $::env(CSUM_ECO_INPUT).odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(CSUM_ECO_INPUT).spef

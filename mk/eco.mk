@@ -72,7 +72,8 @@ eco-route: eco-edit
 
 # repair on the extracted parasitics, and a route of what it changed
 eco-repair: eco-route
-	$(ECO_STAGE) eco-extract $(ECO_RESULTS)/7_2_route.spef $(ECO_RESULTS)/7_2_route.odb eco/eco_extract.tcl -- \
+	$(ECO_STAGE) eco-extract $(ECO_RESULTS)/7_2_route.spef $(ECO_RESULTS)/7_2_route.odb eco/eco_extract.tcl \
+	  flow/scripts/eco_common.tcl -- \
 	  $(call ECO_RUN,eco_extract.tcl,7_3_extract) CSUM_ECO_INPUT=7_2_route
 	$(ECO_STAGE) eco-repair $(ECO_RESULTS)/7_3_repair.odb $(ECO_RESULTS)/7_2_route.odb $(ECO_RESULTS)/7_2_route.spef \
 	  eco/eco_procs.tcl eco/eco_repair.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
