@@ -304,3 +304,27 @@ copy's TAP bench:
 The netlist tests and the scan and X checks read the netlist, which the
 dropped patches do not change. The clock report read that database's SPEF.
 
+Corrected final database
+------------------------
+
+With c8a9dce and the extraction stage's library fix (the next commit), the
+stages ran again from the kept edit and route: extraction of
+``7_2_route.odb`` in its own session, the repair (nothing to repair,
+setup +11.27 ps and hold +9.61 ps, database copied), the second route (no
+nets) and the final stage with the GDS, 16:18 to 16:25. On that final
+database:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  frozen       7 of 7 items passed, 173 s
+   PASS  lvs          7 of 7 items passed, 222 s
+           pass shorts: 0 shorts
+           pass opens: 0 of 128383 nets open
+   PASS  drc          3 of 3 items passed, 691 s
+           pass deck: ran 258 rules
+   CLOCK REPORT PASS   (258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, 48.8 ps at FF, every mode)
+
+The netlist is the same as the second run's, so its netlist tests, scan
+shift and X check above stand for it.
+
