@@ -323,7 +323,25 @@ database:
            pass opens: 0 of 128383 nets open
    PASS  drc          3 of 3 items passed, 691 s
            pass deck: ran 258 rules
+   PASS  electrical   25 of 25 items passed, 1204 s
+   PASS  slack        84 of 84 items passed, 1209 s
+   figures: cells_added=43 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=153
+            setup_slack_func_SS_ns=0.011273 hold_slack_func_FF_ns=0.009612
    CLOCK REPORT PASS   (258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, 48.8 ps at FF, every mode)
+
+The 153 rerouted nets are the 120 that the route was given, the 28 that the
+router reworked, and nets whose pins changed without a wire of their own
+(within the goal of 200). Every figure of the ECO's goals lies within its
+bound (43 of at most 57 cells added, 7 of 7 removed, none resized or
+moved), though the goals check itself has not run on this database, since
+a partial run measures no bench or die-area figure.
+
+What has not run on 1.1: the whole ``make signoff`` with ``--record``, so
+the checks gatesim, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, corners, parasitics, clocks (clock-pin slew
+and port skew), sdc, constrained, exceptions, size, goals and record; the
+``--release`` run; the hand-off views (``make eco-views``, with the LEF pin
+comparison) and the SDF scan runs. Release 1.1 is therefore not made.
 
 The netlist is the same as the second run's, so its netlist tests, scan
 shift and X check above stand for it.

@@ -38,17 +38,21 @@ bench change is `eco/rev1_1.patch`, applied to a copy under `build/eco/src`,
 and the ECO is a set of scripted stages in `eco/` driven by
 [mk/eco.mk](mk/eco.mk) (`make eco-1.1`), with its own sign-off configuration
 `signoff/csum_rev1_1.toml` (same locked limits, a `[frozen]` table on the
-1.0 final database). `make signoff` builds release 1.0, then the ECO, and
-then signs off both side by side ([doc/plan.rst](doc/plan.rst), Revision
-1.1; [runs/rev1_1.rst](runs/rev1_1.rst)). Release 1.1 is **not made yet**:
-its whole `make signoff` and `--release` run have not run. What has run is
-in the 1.1 column, from the second ECO run on this session's rebuild of
-1.0 (scripts of f7127e6): it needs no repair and keeps 1.0's timing, but its
-final database was written after an extraction and lost the router's
-patches, so it is not the layout to sign off. The fix (c8a9dce) was being
-run from the kept route when this was written; DRC, LVS, routing, IR,
-power, clock-pin slew, port skew, crossings, the gate-level bench and the
-RTL comparison of 1.1 have not run.
+1.0 final database, its own goals). `make signoff` builds release 1.0, then
+the ECO, and then signs off both side by side ([doc/plan.rst](doc/plan.rst),
+Revision 1.1; [runs/rev1_1.rst](runs/rev1_1.rst)).
+
+Release 1.1 is **not made**: its whole `make signoff` with `--record` and
+its `--release` run have not run. The 1.1 column comes from the ECO run on
+this session's rebuild of 1.0 (scripts of f7127e6 for the edit and route,
+c8a9dce and its successor for the extraction, repair and final stages): 43
+cells added and 7 removed, no hold buffer needed, 153 nets rerouted, and on
+its final database `signoff --only frozen,equiv,slack,electrical` and
+`--only drc,lvs` pass, as do the own checks and `make eco-test-netlist`.
+Not yet run on 1.1: gatesim, rtl, structure, crossings, placement, macros,
+grid, routing, antenna, power, ir, corners, parasitics, clocks, sdc,
+constrained, exceptions, size, goals, record, the views (`make eco-views`)
+and the SDF scan runs.
 
 The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
 (core), see [doc/plan.rst](doc/plan.rst).
@@ -76,22 +80,22 @@ source. The 1.1 column names its own runs.
 | Bench, coverage | pass | pass | pass: 12 runs, coverage 3 of 3 items (same run) |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 27 of 30 and 18 of 20; the same five survivors, none in the new logic (same run) |
 | Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,956 synthesized (Yosys, `make eco-synth`) |
-| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | `equiv` passes (6 of 6) on the first routed ECO database and on the second run's final one; gate-level bench and RTL comparison not yet run |
-| Setup at SS, routed | met in every mode | +11.27 ps | +11.27 ps, every mode (second ECO run, `signoff --only frozen,equiv,slack,electrical,goals`; see the record for why that database is not the one to sign off) |
+| Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | `equiv` passes (6 of 6) on the ECO's final database; gate-level bench and RTL comparison not yet run |
+| Setup at SS, routed | met in every mode | +11.27 ps | +11.27 ps, every mode (`signoff --only frozen,equiv,slack,electrical` on the ECO's final database) |
 | Hold, routed | met in every mode | +9.61 ps at FF | +9.61 ps at FF, +25.01 ps at SS (same run) |
 | Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | - |
-| Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | not yet run |
+| Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | DRC pass (258 rules), LVS pass (0 shorts, 0 of 128,383 nets open), `signoff --only drc,lvs` on the ECO's final database; routing check not yet run |
 | Crossings | every one listed | pass | not yet run |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (own checks on the same database) |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl` on the ECO's final database) |
 | Clock-pin slew at TT | 60 ps | 29.5 ps | not yet run |
 | Port skew of clk | 50 ps | 35.5 ps at SS | not yet run |
-| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | 0.309 ns at SS (same run) |
+| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | 0.309 ns at SS (same run as setup) |
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | not yet run |
 | Power (estimate) | reported | 121.1 mW at TT on the workload | not yet run |
-| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,034 to 1,040, 2 lockup latches, 2,088 cycles; X check 1,238 samples), same database |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,034 to 1,040, 2 lockup latches, 2,088 cycles; X check 1,238 samples) on the ECO's netlist |
 | Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
-| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | 8.3%, 49.8% to 53.2% (same database) |
-| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | pass (7 of 7) with the 7 removed gates and 7 new clock sinks excepted; 43 cells added, 7 removed, 0 resized, 0 moved, no hold buffer; nets rerouted 84,978 on the second run's final database because its repair stage wrote the database after an extraction (fixed at c8a9dce), 150 on the first run's routed database |
+| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`, ECO run) |
+| ECO frozen layout | ports, pins, pin order, outline, placement, clock tree kept | - | pass (7 of 7) with the 7 removed gates and 7 new clock sinks excepted; 43 cells added, 7 removed, 0 resized, 0 moved, 153 nets rerouted (goal at most 200), no hold buffer ([runs/rev1_1.rst](runs/rev1_1.rst)) |
 
 Release 1.0's final netlist holds 10,559 hold buffers (`BUFx2_ASAP7_75t_L`,
 769.75 um2, 4.4% of the cell area), counted by `tools/hold_by_stage.tcl` on
@@ -117,8 +121,8 @@ specification, the patch and its bench, coverage and mutants, and the ECO
 scripts, whose edit passes the equivalence check on a trial. CI (`make ci`)
 runs on every landing.
 
-What is open: release 1.1 (the ECO's layout, its sign-off, own checks,
-netlist tests and views, and its `--release` run); the reference model's
+What is open: release 1.1 (its whole `make signoff` with `--record`, the
+checks named above, its views and its `--release` run); the reference model's
 unit test, which fails on the 1.0 sources and which no target runs
 (`signoff/pending`, `model_self_test`); and every figure that rests on the
 typical-only SRAM views (IR drop, power and the macros' timing), which stays
