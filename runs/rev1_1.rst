@@ -336,12 +336,17 @@ bound (43 of at most 57 cells added, 7 of 7 removed, none resized or
 moved), though the goals check itself has not run on this database, since
 a partial run measures no bench or die-area figure.
 
+The abstract of the ECO's final database (the ``csum.lef`` target of
+``mk/views.mk`` into ``build/eco/views``) has the pins of 1.0's, shape for
+shape: ``tools/lef_pins.py build/flow/views/csum.lef
+build/eco/views/csum.lef`` gives ``LEF PINS PASS: 1348 pins equal``.
+
 What has not run on 1.1: the whole ``make signoff`` with ``--record``, so
 the checks gatesim, rtl, structure, crossings, placement, macros, grid,
 routing, antenna, power, ir, corners, parasitics, clocks (clock-pin slew
 and port skew), sdc, constrained, exceptions, size, goals and record; the
-``--release`` run; the hand-off views (``make eco-views``, with the LEF pin
-comparison) and the SDF scan runs. Release 1.1 is therefore not made.
+``--release`` run; the other hand-off views (``make eco-views``) and the
+SDF scan runs. Release 1.1 is therefore not made.
 
 The netlist is the same as the second run's, so its netlist tests, scan
 shift and X check above stand for it.

@@ -51,8 +51,9 @@ its final database `signoff --only frozen,equiv,slack,electrical` and
 `--only drc,lvs` pass, as do the own checks and `make eco-test-netlist`.
 Not yet run on 1.1: gatesim, rtl, structure, crossings, placement, macros,
 grid, routing, antenna, power, ir, corners, parasitics, clocks, sdc,
-constrained, exceptions, size, goals, record, the views (`make eco-views`)
-and the SDF scan runs.
+constrained, exceptions, size, goals, record, the views other than the
+abstract (`make eco-views`) and the SDF scan runs. The 1.1 abstract's pins
+equal 1.0's (`tools/lef_pins.py`: 1,348 pins equal).
 
 The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
 (core), see [doc/plan.rst](doc/plan.rst).
