@@ -29,6 +29,9 @@ afe3686     make signoff, ECO, vt   -10.3     -0.010       -7.3     0          0
 dc78b62     make signoff, ECO, vt   +23.04    0            +10.97   0          0     111,892    eighth_pass.rst
 2372e3d     global route (trial)    +20.53    0            +10.0    0          -     111,892    ninth_pass.rst
 2372e3d     make signoff, ECO, vt   +11.27    0            +9.61    0          0     111,892    ninth_pass.rst
+6e226b3     ECO 1.1, repair stopped +11.27    0            -9.64    -          0     +43 -7     rev1_1.rst
+f7127e6     ECO 1.1, no repair      +11.27    0            +9.61    -          0     +43 -7     rev1_1.rst
+c8a9dce     ECO 1.1 final, partial  +11.27    0            +9.61    -          0     +43 -7     rev1_1.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -51,3 +54,8 @@ insertion and skew (see its record). The 2372e3d trial ran the tree and
 global route stages on the eighth run's placement, and its slack is the
 flow's own after the global route's repair. The 2372e3d whole run is
 SIGNOFF PASS with every own check passing, the clock report included.
+The ECO 1.1 rows are the revision 1.1 ECO on the 1.0 rebuild of
+2026-12-27: slack is sign-off's where the record quotes it (+11.27 ps at
+SS, +9.61 ps at FF on the last) and the repair stage's for the first (-9.64
+ps of hold at FF on one new chain link), and the cells column gives the
+cells added and removed against release 1.0.
