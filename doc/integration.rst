@@ -344,6 +344,15 @@ scan chain description is written again from the ECO's database. Its
 timing models and clock insertion are those of the 1.1 views, which are
 built from the ECO's final database.
 
+On the ECO's first complete run (record *Revision 1.1 ECO*) the abstract's
+1,348 pins equal 1.0's, the seven flops hang on existing leaf nets, and no
+hold buffer was needed. Sign-off's slack reads as for 1.0 (+11.27 ps setup
+at SS, +9.61 ps hold at FF, worst paths inside 1.0's logic), and the own
+clock report gives the same insertion (258.7 to 331.5 ps at SS, 175.2 to
+224.1 ps at FF), so the MAC and DMA balance needs no change. The 1.1 timing
+models and the rest of its views are not built yet, and revision 1.1 is not
+signed off.
+
 Views
 -----
 
