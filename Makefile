@@ -30,7 +30,7 @@ ORFS := taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 STAGE := tools/stage
 ROUTE_LOCK := flock $(CURDIR)/build/route.lock
 
-.PHONY: all synth floorplan place checks cts grt route eco eco-hold vt final own-checks signoff signoff-1.0
+.PHONY: all synth floorplan place checks cts grt route eco eco-hold vt fix final own-checks signoff signoff-1.0
 .PHONY: early check-floorplan picture density-picture congestion ci design clean
 
 all: checks
@@ -95,14 +95,35 @@ eco-hold: eco
 	  flow/config.mk flow/route.mk flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl $(SDC_FILES) -- \
 	  $(ROUTE_LOCK) $(ORFS) run CSUM_HOLD_ROUND=2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold2
 
+# Revision 1.1's layout ends with a last repair of hold and slew on the
+# routed database, which routes only the nets that it changes (CSUM_FIX=1,
+# set in mk/rev1_1.mk); release 1.0's goes from the threshold swap to the
+# final stage, as released.
+CSUM_FIX ?= 0
+ifeq ($(CSUM_FIX),1)
+VT_OUTPUT := 5_5_vt
+VT_ARGS := CSUM_VT_OUTPUT=$(VT_OUTPUT)
+FINAL_FROM := fix
+else
+VT_OUTPUT := 5_route
+VT_ARGS :=
+FINAL_FROM := vt
+endif
+
 # LVT to SLVT swaps on the extracted parasitics, which need no new wires
 vt: eco-hold
-	$(STAGE) vt $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/vt_swap.tcl \
+	$(STAGE) vt $(RESULTS)/$(VT_OUTPUT).odb $(RESULTS)/5_4_eco_hold2.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/vt_swap.tcl \
 	  flow/scripts/eco_common.tcl $(SDC_FILES) -- \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
+	  $(ORFS) run $(VT_ARGS) RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt
+
+# hold and slew repair, and a route of the changed nets (CSUM_FIX=1 only)
+fix: vt
+	$(STAGE) fix $(RESULTS)/5_route.odb $(RESULTS)/5_5_vt.odb $(RESULTS)/5_4_eco_hold2.spef flow/scripts/eco_fix.tcl \
+	  flow/scripts/eco_common.tcl $(SDC_FILES) -- \
+	  $(ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
 
 # final report and GDS
-final: vt
+final: $(FINAL_FROM)
 	$(STAGE) final $(RESULTS)/6_final.gds $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/scripts/final_rc.tcl -- \
 	  $(ORFS) do-finish do-gds
 

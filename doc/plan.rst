@@ -817,6 +817,16 @@ The fixes are small:
   asynchronous clear from ``jtag_trst_n`` kept. These two registers and
   ``jtag_tdo`` are the falling-edge flops of the TAP, and none is scanned.
 
+Revision 1.1's flow adds one stage after the threshold swap
+(``flow/scripts/eco_fix.tcl``, ``CSUM_FIX=1``): on the extracted parasitics
+of the routed layout it repairs hold below 10 ps and puts a buffer beside
+the driver of each net with a pin over the slew limit, legalizes the new
+cells with every other cell locked, and routes only the nets whose pins
+changed. The ECO rounds before it route the whole block again, which moves
+every path by a few picoseconds; this stage leaves the other nets' wires as
+they are. Release 1.0 goes from the threshold swap to the final stage, as
+released.
+
 Revision 1.1 was first built as an ECO on the routed 1.0 database, which the
 four fixes would have made a much larger edit. Those scripts stay in ``eco/``
 and ran at commit 014daf1 with that commit's patch. They are not part of the

@@ -24,7 +24,7 @@ REV_PINS := $(RESULTS)/3_place.odb
 # The flow's clock gate model stands in for the wrapper, as in config.mk.
 REV_RTL := $(addprefix $(REV_SRC)/,$(filter-out rtl/csum_clock_gate.sv,$(RTL_FILES)))
 REV_MAKE := $(MAKE) --no-print-directory BUILD=$(REV_BUILD) RTL_FILES='$(REV_RTL)' \
-	CPUS=$(REV_CPUS) NUM_CORES=$(REV_CORES) CSUM_CLOCK_SIDES=keep \
+	CPUS=$(REV_CPUS) NUM_CORES=$(REV_CORES) CSUM_CLOCK_SIDES=keep CSUM_FIX=1 \
 	PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/scripts/pins_keep.tcl CSUM_PIN_SOURCE=$(CURDIR)/$(REV_PINS) \
 	PLACE_INPUTS='flow/scripts/pins_keep.tcl $(REV_PINS)'
 

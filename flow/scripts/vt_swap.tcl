@@ -136,5 +136,11 @@ vt_report "after the swap"
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -fields {fanout cap slew}
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The database is the route's result unless a later stage repairs it
+# (CSUM_VT_OUTPUT, revision 1.1's eco_fix.tcl).
+set output 5_route
+if {[env_var_exists_and_non_empty CSUM_VT_OUTPUT]} {
+  set output $::env(CSUM_VT_OUTPUT)
+}
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
