@@ -157,10 +157,51 @@ hold from +10.49 ps to -4.39 ps at FF on the macro write data, for example:
 The macro's clock arrives 58 ps after the flop's and its typical-only view
 asks 50 ps of hold (with the 10% derate), so its data inputs need a few
 buffers each. Release 1.0's ninth run passed round 2 on unchanged, and this
-is the first run in which round 2 had to repair. A scripted ECO on the
-routed database that adds hold buffers on these inputs and mends the three
-slew misses, with a route of only the nets that it changes, is the next
-step.
+is the first run in which round 2 had to repair.
+
+Last repair on the routed database
+----------------------------------
+
+Revision 1.1's flow now ends with a stage of its own after the threshold
+swap (``flow/scripts/eco_fix.tcl``, ``make`` with ``CSUM_FIX=1``, which
+``mk/rev1_1.mk`` sets; commit c2f9471). It reads the extracted parasitics of
+the routed database, repairs hold below 10 ps at FF, buffers each net with
+a pin over the slew limit, legalizes the new cells with every other cell
+locked, takes the wires off only the nets whose pins changed, and routes
+them among the wires of the others. It fails on a routing violation, an
+unrouted net, or any setup, hold, slew or capacitance miss on its own
+extraction afterwards. Both trials ran on the third run's database (CPUs 0
+to 11, eight threads), with every earlier stage kept by the stage tool.
+
+=================== ==========================================================
+Trial               Result
+=================== ==========================================================
+1 (08:50-09:27)     2 hold endpoints below 10 ps, 3 hold buffers;
+                    ``repair_design -slew_margin 5`` found the 3 slew misses
+                    and changed nothing (it read no routed parasitics,
+                    EST-0027); 6 nets routed, 127,327 kept; 10 violations
+                    after the first pass, 0 after the second; 0 untouched
+                    nets reworked; setup +23.92 ps, hold +10.81 ps, 3 slew
+                    misses, so the stage failed as written
+2 (09:31-10:05)     the slew nets get a ``BUFx4`` beside the driver for the
+                    pins over the limit (``insert_buffer``): 2 buffers on
+                    ``u_check.u_parser.data[743]`` and ``outer[59]``, both
+                    SDFHx1 outputs with 22 to 24 fF of wire; 3 hold buffers;
+                    10 nets routed, 127,325 kept; 70 violations after the
+                    first pass, 0 after the second; 0 untouched nets
+                    reworked; detailed route 17 min 40 s, 27.9 GB peak;
+                    setup +23.92 ps, hold +0.81 ps, 0 slew misses
+=================== ==========================================================
+
+The figures are the flow's own, both corners in one session, on the
+stage's extraction. The hold path left at +0.81 ps is one that the slew
+buffer made: ``u_check.u_parser.data[743]`` now drives only the buffer and
+the scan input of ``u_ingress.beat_data[76]`` beside it, so its
+clock-to-QN at FF fell to 29.9 ps. The hold repair ran after the buffer was
+inserted but still timed that net with its old parasitics (24 fF), which
+the SPEF gave it, so it saw no miss there. The shift-mode path has 0.81 ps
+to spare and no margin; a third trial that times the changed nets on
+estimates before the hold repair was not run.
 
 .. image:: rev1_1_density.png
 
@@ -171,40 +212,37 @@ dark blue at 80% or more of the bin, with the eight SRAM macros in grey
 Sign-off, own checks and netlist tests
 --------------------------------------
 
-``signoff run signoff/csum_rev1_1.toml --record`` on the third run's layout
-(CPUs 0 to 12, from 06:13) fails on two checks, each on one cause:
+``signoff run signoff/csum_rev1_1.toml --record`` on the layout of the last
+repair's second trial (commit c2f9471, CPUs 0 to 7, 11:07 to about 12:40)
+passed every check it judged: size, structure, equiv (6 of 6), bench,
+coverage, frozen (ports, pins, pin order and outline equal to 1.0's
+placement, 4 of 4), placement, lvs, gatesim (24 of 24), rtl, drc, mutants,
+crossings, grid, power, parasitics, corners, ir, macros, exceptions, clocks
+(44 of 44), constrained, sdc (44 of 44), routing and goals, with every
+slack and electrical item in all four modes passing: hold +0.81 ps at FF
+(shift, ``u_check.u_parser.data[743]`` to the scan input of
+``u_ingress.beat_data[76]``), +10.8 ps in func, setup +416 ps at SS in func,
+no pin over the slew limit. Its verdict was nevertheless
 
 .. code-block:: text
 
-   FAIL  electrical   21 of 25 items passed
-         fail slew/func/SS: 3 pins over; worst _107978_/A 0.3301 ns (at most 0.32), _170063_/B 0.3301 ns
-   FAIL  slack        80 of 84 items passed
-         fail hold/func/FF: -0.00439 ns (at least 0), u_ingress.beat_data[193]$_DFF_P_/QN to
-         u_buf2.u_ram/wd_in[193]; 1 of 34633 endpoints miss, by 0.00439 ns in all
+   FAIL  electrical   25 of 26 items passed
+         fail pending/*: nothing fails under the pending row csum-rev1_1:electrical: remove the row
+   FAIL  slack        84 of 85 items passed
+         fail pending/*: nothing fails under the pending row csum-rev1_1:slack: remove the row
+   SIGNOFF FAIL csum-rev1_1 (not signed off): 27 passed; failed: slack, electrical
 
-The same items fail in shift, capture and mbist. Sign-off's hold figure
-equals the flow's to the hundredth of a picosecond. These checks pass:
-size, structure, bench, grid, coverage, equiv, frozen (ports, pins, pin
-order and outline equal to 1.0's placement), mutants, gatesim (24 of 24),
-drc, rtl, placement, power, lvs, crossings, ir, macros, parasitics and
-corners, and then exceptions (3 of 3), clocks (44 of 44), constrained (33
-of 33) and sdc (44 of 44). Routing and the last checks were still running
-when this record was written, so the run's verdict line is not quoted
-here. Both misses stand in
-``signoff/pending`` with their cause.
+because ``signoff/pending`` still listed the two misses that the stage
+mended. The rows are removed; a sign-off run with them removed has not run,
+so revision 1.1 has no SIGNOFF PASS yet. The 17 figures of the run are in
+``runs/signoff.csv`` (``--record``).
 
-The own checks pass on the final database: scan shift (16 chains of 1,035
-to 1,036 flops, 2 lockup latches, 2,080 cycles), X check (1,238 samples),
-clock report (SS 243.0 to 318.3 ps, skew 75.3 ps; FF 166.1 to 216.8 ps,
-skew 50.6 ps; limits 350 and 80 ps) and cell report (SLVT 8.5%, utilization
-49.8% to 53.1%). A second copy of the own checks, started by mistake at the
-same time in the same folders, failed its scan shift when the other copy
-compiled its simulation there, and was stopped. ``make test-netlist`` on
-the final netlist with the 1.1 TAP bench, run alone afterwards: scan shift
-passes, March C- through the TAP passes in 2,980 cycles with IDCODE read as
-0x2C5D0001 and the stop through Select-DR-Scan reading 0, and the fault run
-reports ``u_crcres`` (2,960 cycles). ``make views-only`` built every 1.1
-view into ``build/rev1_1/views`` and read each back, and its
-``csum_shift.sdc`` gives ``scan_en`` 3,000 ps (max) and 0 ps (min) against
-``clk``. Not run: the SDF scan runs, and the comparison of the 1.1 LEF with
-1.0's (no 1.0 views on this machine; ``frozen`` compares the pins instead).
+The own checks pass on this final database (``make rev1_1-own-checks``):
+scan shift (16 chains of 1,035 to 1,036 flops, 2 lockup latches, 2,080
+cycles), X check (1,238 samples), clock report (SS 243.0 to 318.3 ps, skew
+75.3 ps; FF 166.1 to 216.8 ps, skew 50.6 ps) and cell report (SLVT 8.5%,
+utilization 49.8% to 53.1%). ``make rev1_1-test-netlist`` passes (scan
+shift, March C- through the TAP, IDCODE, the stop through Select-DR-Scan,
+and the ``u_crcres`` fault run). The density picture above is of this
+layout. Not run on it: the hand-off views (``make views-only``), the SDF
+scan runs.

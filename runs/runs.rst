@@ -35,6 +35,7 @@ c8a9dce     ECO 1.1 final, partial  +11.27    0            +9.61    -          0
 uncommitted 1.1 global route (stop) -         -            -        clock      -     111,665    rev1_1_layout.rst
 ca1e52e     1.1 global route (stop) +10.52    0            +10.0    clock      -     111,665    rev1_1_layout.rst
 8ea7090     1.1 layout, sign-off    +23.92    0            -4.39    0          0     111,665    rev1_1_layout.rst
+c2f9471     1.1 last repair, s-off  +416      0            +0.81    0          0     111,665    rev1_1_layout.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -67,4 +68,5 @@ two stopped at the global route's clock detour check ("clock" in the
 overflow column). The first ran the flow of ca1e52e without its tree fix of
 the dummy loads, before that commit, and the second ran ca1e52e, whose
 slack is the flow's after the global route's repair. The third row's setup is the flow's own after the last
-ECO round, and its hold is sign-off's at FF on one endpoint.
+ECO round, and its hold is sign-off's at FF on one endpoint. The last
+repair row gives sign-off's slack, setup at SS in func and hold at FF in shift.

@@ -52,18 +52,18 @@ are no longer part of the build ([runs/rev1_1.rst](runs/rev1_1.rst)).
 
 Release 1.1 is **not made**: its whole `make signoff` from a clean checkout
 with `--record` and its `--release` run have not run. The third 1.1 layout
-run (8ea7090) routed with 0 violations, and its whole sign-off
-(`signoff run signoff/csum_rev1_1.toml --record` on that layout) had passed
-23 checks (clocks 44 of 44, sdc 44 of 44, constrained and exceptions among
-them) and missed two when this was written, with routing and the last
-checks still running, so no verdict line is quoted. The two misses are listed in `signoff/pending`: hold by 4.39 ps at FF on one
-endpoint (`u_ingress.beat_data[193]` to `u_buf2.u_ram/wd_in[193]`) and slew
-on 3 pins (0.3301 ns at SS against 0.32 ns). Both come from the last ECO
-round's route, which has no hold repair after it; a scripted ECO on the
-routed database is the next step
-([runs/rev1_1_layout.rst](runs/rev1_1_layout.rst)). Revision 1.1 is
-therefore not signed off. The 1.1 column below
-names the run of each figure.
+run (8ea7090) left hold -4.39 ps at FF on one macro input and 3 pins over
+the slew limit. Revision 1.1's flow now ends with a last repair on the
+routed database (`flow/scripts/eco_fix.tcl`, commit c2f9471: 3 hold and 2
+slew buffers, only the 10 changed nets routed, 0 violations). The sign-off
+of that layout (`signoff run signoff/csum_rev1_1.toml --record`, c2f9471)
+passed every slack and electrical item (hold +0.81 ps at FF in shift, setup
++416 ps at SS, no slew miss) and 27 checks, and its verdict was SIGNOFF
+FAIL only because `signoff/pending` still listed the two mended misses
+("nothing fails under the pending row ...: remove the row"). The rows are
+removed; the run with them removed has not run, so revision 1.1 has no
+SIGNOFF PASS yet ([runs/rev1_1_layout.rst](runs/rev1_1_layout.rst)). The 1.1
+column below names the run of each figure.
 
 Since release 1.0, its sign-off configuration times `scan_en` in the shift
 mode (`flow/sdc/shift.sdc`) and gives IEEE 1149.1's TMS rule as the reason
@@ -99,15 +99,15 @@ source. The 1.1 column names its own runs, on revision 1.1 as laid out again
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 26 of 30 and 17 of 20 caught (same run); survivors 3 and 108 settled by the 1.0 unit bench checks, 9, 17, 31, 101 and 103 proved equivalent on the 1.1 RTL (`make proofs-1.1`, [runs/mutants.rst](runs/mutants.rst)) |
 | Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,665 synthesized (Yosys, `synth_stat.txt` of the third 1.1 run) |
 | Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (sign-off of the third run) |
-| Setup at SS, routed | met in every mode | +11.27 ps | met in every mode (sign-off of the third run; the flow read +23.92 ps) |
-| Hold, routed | met in every mode | +9.61 ps at FF | **-4.39 ps at FF** on one endpoint in every mode (same run; `signoff/pending`) |
+| Setup at SS, routed | met in every mode | +11.27 ps | met in every mode, +416 ps in func (sign-off of the c2f9471 layout, the third run with the last repair) |
+| Hold, routed | met in every mode | +9.61 ps at FF | +0.81 ps at FF in shift, +10.8 ps in func (same run; the third run without the last repair: -4.39 ps) |
 | Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | 0 overflow; no clock net detoured (`clock detour: 2294 clock nets, 0 over`, third run) |
 | Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | routing 0 violations (flow); DRC 3 of 3, LVS 7 of 7 (same run) |
 | Crossings | every one listed | pass | pass, 16 of 16 (same run) |
 | Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 243.0 to 318.3 ps, skew 75.3 ps at SS; 166.1 to 216.8 ps, skew 50.6 ps at FF (`tools/clock_report.tcl`, third run) |
 | Clock-pin slew at TT | 60 ps | 29.5 ps | layout run in progress, not yet measured |
 | Port skew of clk | 50 ps | 35.5 ps at SS | layout run in progress, not yet measured |
-| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | **0.3301 ns at SS on 3 pins** (same run; `signoff/pending`) |
+| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | no pin over at SS (same run; the third run without the last repair: 0.3301 ns on 3 pins) |
 | IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | pass (same run) |
 | Power (estimate) | reported | 121.1 mW at TT on the workload | pass (same run) |
 | Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,035 to 1,036, 2 lockup latches, 2,080 cycles; X check 1,238 samples), own checks and `make test-netlist` of the third run |
@@ -141,9 +141,8 @@ surviving mutant settled. CI
 (`make ci`) runs on every landing, the patched design's source checks
 included.
 
-What is open: revision 1.1's hold and slew misses (`signoff/pending`,
-`csum-rev1_1:slack` and `csum-rev1_1:electrical`), which need a scripted
-ECO on the routed database and a sign-off again; 1.1's scan shift with
+What is open: a sign-off run of revision 1.1's c2f9471 layout with the two
+mended pending rows removed; 1.1's scan shift with
 routed delays (`make test-netlist-sdf`, not run); release 1.1 (its whole
 `make signoff` with `--record` and its `--release` run); 1.0's routed layout signed off with the new shift-mode
 constraints; the reference model's unit test, which fails on the 1.0
