@@ -35,7 +35,8 @@ c8a9dce     ECO 1.1 final, partial  +11.27    0            +9.61    -          0
 uncommitted 1.1 global route (stop) -         -            -        clock      -     111,665    rev1_1_layout.rst
 ca1e52e     1.1 global route (stop) +10.52    0            +10.0    clock      -     111,665    rev1_1_layout.rst
 8ea7090     1.1 layout, sign-off    +23.92    0            -4.39    0          0     111,665    rev1_1_layout.rst
-c2f9471     1.1 last repair, s-off  +416      0            +0.81    0          0     111,665    rev1_1_layout.rst
+c2f9471     1.1 last repair, s-off  +23.92    0            +0.81    0          0     111,665    rev1_1_layout.rst
+6333bbf     1.0 rebuild, s-off      +11.27    0            +9.61    0          0     111,884    release1_0_resign.rst
 =========== ======================= ========= ============ ======== ========== ===== ========== =====================
 
 Area: the second row's core is 176.04 x 264.06 um, the fourth 178.2 x 267.3 um,
@@ -69,4 +70,7 @@ overflow column). The first ran the flow of ca1e52e without its tree fix of
 the dummy loads, before that commit, and the second ran ca1e52e, whose
 slack is the flow's after the global route's repair. The third row's setup is the flow's own after the last
 ECO round, and its hold is sign-off's at FF on one endpoint. The last
-repair row gives sign-off's slack, setup at SS in func and hold at FF in shift.
+repair row gives sign-off's slack, setup at SS in func and hold at FF in every mode
+(the same at 81c4f11, SIGNOFF PASS). The 1.0 rebuild row is release 1.0's
+layout built again from a clean checkout of 6333bbf and signed off at
+81c4f11 with the shift mode's timed ``scan_en``; its slack is sign-off's.

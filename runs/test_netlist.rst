@@ -1,6 +1,26 @@
 Scan and BIST on the final netlist
 ==================================
 
+Revision 1.1, last repair layout (c2f9471)
+------------------------------------------
+
+Both SDF corners ran on revision 1.1's final netlist after the last repair
+on the routed database (``make test-netlist-sdf`` with
+``F=build/rev1_1/flow/results/asap7/csum/base/6_final``, its
+``csum_scan.txt`` and ``TEST=build/rev1_1/test``; SS max on CPU 14, FF min
+on CPU 6, from 15:54 on 2026-12-28, beside sign-off):
+
+=============================== ============================================ ==================
+Run                             Result                                       Time
+=============================== ============================================ ==================
+scan shift, SDF at SS (max)     SCAN SHIFT PASS, 16 chains of 1,035 to       compile 36 s,
+                                1,036 cells, 2 lockup latches, 2,080         simulation 11,661 s
+                                cycles; scan out settles 0.446 ns after
+                                the clock edge
+scan shift, SDF at FF (min)     SCAN SHIFT PASS, as above; scan out settles  compile 37 s,
+                                0.286 ns after the clock edge                simulation 10,951 s
+=============================== ============================================ ==================
+
 Ninth whole run (2372e3d, release 1.0)
 --------------------------------------
 

@@ -51,25 +51,26 @@ scripts stay in `eco/`, ran at commit 014daf1 with that commit's patch, and
 are no longer part of the build ([runs/rev1_1.rst](runs/rev1_1.rst)).
 
 Release 1.1 is **not made**: its whole `make signoff` from a clean checkout
-with `--record` and its `--release` run have not run. The third 1.1 layout
-run (8ea7090) left hold -4.39 ps at FF on one macro input and 3 pins over
-the slew limit. Revision 1.1's flow now ends with a last repair on the
-routed database (`flow/scripts/eco_fix.tcl`, commit c2f9471: 3 hold and 2
-slew buffers, only the 10 changed nets routed, 0 violations). The sign-off
-of that layout (`signoff run signoff/csum_rev1_1.toml --record`, c2f9471)
-passed every slack and electrical item (hold +0.81 ps at FF in shift, setup
-+416 ps at SS, no slew miss) and 27 checks, and its verdict was SIGNOFF
-FAIL only because `signoff/pending` still listed the two mended misses
-("nothing fails under the pending row ...: remove the row"). The rows are
-removed; the run with them removed has not run, so revision 1.1 has no
-SIGNOFF PASS yet ([runs/rev1_1_layout.rst](runs/rev1_1_layout.rst)). The 1.1
-column below names the run of each figure.
+with `--record` and its `--release` run have not run. Revision 1.1's layout
+is signed off: its flow ends with a last repair on the routed database
+(`flow/scripts/eco_fix.tcl`, commit c2f9471: 3 hold and 2 slew buffers,
+only the 10 changed nets routed, 0 violations), and
+`signoff run signoff/csum_rev1_1.toml` on that layout, at commit 81c4f11,
+gave **SIGNOFF PASS** for `csum-rev1_1` (30 checks passed; antenna,
+rebuilt, levels and faults not applicable): setup +23.92 ps at SS, hold
++0.81 ps at FF, no pin over the slew limit
+([runs/rev1_1_layout.rst](runs/rev1_1_layout.rst)). The 1.1 column below
+names the run of each figure.
 
 Since release 1.0, its sign-off configuration times `scan_en` in the shift
 mode (`flow/sdc/shift.sdc`) and gives IEEE 1149.1's TMS rule as the reason
-of the `jtag_trst_n` waiver. `signoff --early` on 1.0's placement passes
-with the new constraints (sdc 44 of 44, constrained 33 of 33), but 1.0's
-routed layout has not been signed off with them yet.
+of the `jtag_trst_n` waiver. Release 1.0's layout, built again from a clean
+checkout of 6333bbf with figures equal to the ninth run's, is signed off
+with them: `signoff run signoff/csum.toml` at commit 81c4f11 gave
+**SIGNOFF PASS** for `csum` (29 checks passed), after
+`--only constrained,exceptions --record` renewed the timed endpoints
+(158,020 for 141,400) and exceptions (19 for 20) in `runs/signoff.csv`
+([runs/release1_0_resign.rst](runs/release1_0_resign.rst)).
 
 The outline is fixed at 181.44 x 270.00 um (die) and 177.12 x 265.68 um
 (core), see [doc/plan.rst](doc/plan.rst).
@@ -99,20 +100,20 @@ source. The 1.1 column names its own runs, on revision 1.1 as laid out again
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 caught; survivors 3, 9, 17, 103 and 108, each settled ([runs/mutants.rst](runs/mutants.rst)) | 26 of 30 and 17 of 20 caught (same run); survivors 3 and 108 settled by the 1.0 unit bench checks, 9, 17, 31, 101 and 103 proved equivalent on the 1.1 RTL (`make proofs-1.1`, [runs/mutants.rst](runs/mutants.rst)) |
 | Cells | at most 150,000 | 111,892 synthesized (Yosys, `synth_stat.txt`); 111,884 by sign-off's `size` (`synth_cells`, `runs/signoff.csv`) | 111,665 synthesized (Yosys, `synth_stat.txt` of the third 1.1 run) |
 | Gate-level bench, equivalence, RTL against final netlist | pass | pass; 18,224 of 18,276 register next states proved, the rest equal on 64 random runs of 20,000 cycles | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (sign-off of the third run) |
-| Setup at SS, routed | met in every mode | +11.27 ps | met in every mode, +416 ps in func (sign-off of the c2f9471 layout, the third run with the last repair) |
-| Hold, routed | met in every mode | +9.61 ps at FF | +0.81 ps at FF in shift, +10.8 ps in func (same run; the third run without the last repair: -4.39 ps) |
+| Setup at SS, routed | met in every mode | +11.27 ps | met in every mode, +23.92 ps in func, capture and mbist (sign-off at 81c4f11 of the c2f9471 layout: the third run with the last repair) |
+| Hold, routed | met in every mode | +9.61 ps at FF | +0.81 ps at FF in every mode, on the scan input of `u_ingress.beat_data[76]` (same run; the third run without the last repair: -4.39 ps) |
 | Global route | no overflow, M2 to M7 | 0 overflow; no clock net detoured | 0 overflow; no clock net detoured (`clock detour: 2294 clock nets, 0 over`, third run) |
 | Detailed route, DRC, LVS | clean | routing 0 violations; DRC pass; LVS pass | routing 0 violations (flow); DRC 3 of 3, LVS 7 of 7 (same run) |
 | Crossings | every one listed | pass | pass, 16 of 16 (same run) |
-| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 243.0 to 318.3 ps, skew 75.3 ps at SS; 166.1 to 216.8 ps, skew 50.6 ps at FF (`tools/clock_report.tcl`, third run) |
-| Clock-pin slew at TT | 60 ps | 29.5 ps | layout run in progress, not yet measured |
-| Port skew of clk | 50 ps | 35.5 ps at SS | layout run in progress, not yet measured |
-| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | no pin over at SS (same run; the third run without the last repair: 0.3301 ns on 3 pins) |
-| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | pass (same run) |
-| Power (estimate) | reported | 121.1 mW at TT on the workload | pass (same run) |
-| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,035 to 1,036, 2 lockup latches, 2,080 cycles; X check 1,238 samples), own checks and `make test-netlist` of the third run |
-| Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | not run |
-| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | 8.5%, 49.8% to 53.1% (`tools/cell_report.tcl`, third run) |
+| Clock insertion, skew (own report) | 350 ps, 80 ps | 258.7 to 331.5 ps, skew 72.8 ps at SS; 175.2 to 224.1 ps, skew 48.8 ps at FF (`tools/clock_report.tcl`) | 243.0 to 318.3 ps, skew 75.3 ps at SS; 166.1 to 216.8 ps, skew 50.6 ps at FF (`tools/clock_report.tcl`, `make rev1_1-own-checks` on the c2f9471 layout) |
+| Clock-pin slew at TT | 60 ps | 29.5 ps | 30.2 ps (same run) |
+| Port skew of clk | 50 ps | 35.5 ps at SS | 25.2 ps at SS in func (same run) |
+| Slew | 0.32 ns | 0.309 ns at SS, 0.280 ns at FF | 0.314 ns at SS, 0.313 ns at FF (same run; the third run without the last repair: 0.3301 ns on 3 pins) |
+| IR drop per rail (estimate: typical-only SRAM views) | 2.4% | 2.03% VDD, 1.89% VSS | 1.92% VDD, 1.85% VSS (same run) |
+| Power (estimate) | reported | 121.1 mW at TT on the workload | 120.5 mW at TT on the workload (same run) |
+| Scan shift, X check | pass | pass (16 chains of 1,034 to 1,035, 2 lockup latches, 2,078 cycles; X check 1,238 samples) | pass (16 chains of 1,035 to 1,036, 2 lockup latches, 2,080 cycles; X check 1,238 samples), own checks and `make rev1_1-test-netlist` on the c2f9471 layout |
+| Scan shift with routed delays | pass | pass at SS (max) and FF (min), 0.455 and 0.287 ns after the edge (`make test-netlist-sdf`, [runs/test_netlist.rst](runs/test_netlist.rst)) | pass at SS (max) and FF (min), 0.446 and 0.286 ns after the edge (`make test-netlist-sdf` on the c2f9471 layout, [runs/test_netlist.rst](runs/test_netlist.rst)) |
+| SLVT share, utilization | at most 28% | 8.3%, 49.8% to 53.2% (`tools/cell_report.tcl`) | 8.5%, 49.8% to 53.1% (`tools/cell_report.tcl`, same own checks) |
 | 1.0's ports, pins, pin order, outline (`[frozen]`) | kept | - | kept, 4 of 4 against 1.0's placement (same run as the sign-off) |
 
 Release 1.0's final netlist holds 10,559 hold buffers (`BUFx2_ASAP7_75t_L`,
@@ -134,21 +135,24 @@ model, RTL, testbench, constraints by mode, every crossing listed, the flow
 to GDS, the test targets on the final netlist (`make test-netlist`,
 `make test-netlist-sdf`, [doc/test.rst](doc/test.rst)), the hand-off views
 (`make views`) and the integration notes
-([doc/integration.rst](doc/integration.rst)). For revision 1.1: its
-specification, the patch with the four fixes and a test for each that fails
-on the unmended sources, and its bench, coverage and mutants, with every
-surviving mutant settled. CI
-(`make ci`) runs on every landing, the patched design's source checks
-included.
+([doc/integration.rst](doc/integration.rst)); its routed layout signed off
+with the timed `scan_en` (81c4f11). For revision 1.1: its specification,
+the patch with the four fixes and a test for each that fails on the
+unmended sources, its bench, coverage and mutants, with every surviving
+mutant settled, and its layout of c2f9471 signed off (SIGNOFF PASS at
+81c4f11), with its own checks, `make test-netlist`, both SDF scan corners
+and the hand-off views (`make views-only` on that layout, every view read
+back, the abstract's pins equal to 1.0's) passing. CI (`make ci`) runs on
+every landing, the patched design's source checks included.
 
-What is open: a sign-off run of revision 1.1's c2f9471 layout with the two
-mended pending rows removed; 1.1's scan shift with
-routed delays (`make test-netlist-sdf`, not run); release 1.1 (its whole
-`make signoff` with `--record` and its `--release` run); 1.0's routed layout signed off with the new shift-mode
-constraints; the reference model's unit test, which fails on the 1.0
-sources and which no target runs (`signoff/pending`, `model_self_test`);
-and every figure that rests on the typical-only SRAM views (IR drop, power
-and the macros' timing), which stays an estimate.
+What is open: release 1.1 (its whole `make signoff` from a clean checkout
+with `--record` and its `--release` run); revision 1.1's one hold path met by
+only 0.81 ps at FF (a last repair that times the changed nets on
+estimates before its hold repair has not run); the reference model's unit
+test, which fails on the 1.0 sources and which no target runs
+(`signoff/pending`, `model_self_test`); and every figure that rests on the
+typical-only SRAM views (IR drop, power and the macros' timing), which
+stays an estimate.
 
 ## Tools
 
